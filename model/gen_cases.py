@@ -49,8 +49,10 @@ def acquisition(link=None, seed=11, taps=9):
     return session, text, (tx_x, tx_y)
 
 
+# The carrier offset turns the phase 3.2 times over the run, so that every entry of the cosine table is used.
+# KI 10 pulls the loop in from F = 0 within about 1000 input cycles, against about 1250 with KI 11.
 def case_workload():
-    link = channel.Link(rotation=0.1, phase=-0.4, frequency=1.5e-5)
+    link = channel.Link(rotation=0.1, phase=-0.4, frequency=2e-4)
     warmup, _, _ = acquisition(link, seed=21)
     converged = warmup.model.flat_taps()
 
@@ -61,10 +63,11 @@ def case_workload():
     for b, value in enumerate(converged):
         if value != reset_taps[b]:
             session.write(0, eqm.ADDR_TAP + b, value & 0xFF)
-    recommended_setup(session, link, frames, mode=MODE_DD, mu=1)
+    recommended_setup(session, link, frames, mode=MODE_DD, mu=1, ki=10)
     session.run(cycles, sof, 0, len(cycles))
     text = ("Sustained workload, a valid input every cycle, DD with step shift 1 from taps converged on the same\n"
-            "link and written through the ring; the pilots lock the carrier from F = 0.")
+            "link and written through the ring. A carrier offset of 2e-4 cycles per symbol turns the phase 3.2\n"
+            "times over the run, and with KI 10 the pilots lock it from F = 0 within about 1000 input cycles.")
     return session, text
 
 

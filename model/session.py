@@ -110,12 +110,12 @@ class Session:
         return {"stim": len(self.stim), "expect": len(self.expect), "ring": len(self.ring)}
 
 
-def recommended_setup(session, link, frames, mode=0, adapt=1, mu=0):
+def recommended_setup(session, link, frames, mode=0, adapt=1, mu=0, ki=11):
     """Register values that the cases write before traffic."""
     r2_cma, r_mma = channel.recommended_radii(link.shaping)
     session.write_slices(eqm.ADDR_R2_CMA, r2_cma)
     session.write_slices(eqm.ADDR_R_MMA, r_mma)
-    session.write(0, eqm.ADDR_CRGAIN, eqm.crgain_word(0, 11))
+    session.write(0, eqm.ADDR_CRGAIN, eqm.crgain_word(0, ki))
     if frames is not None:
         session.write(0, eqm.ADDR_PILOT, frames.period)
         session.write_pilots(frames)
