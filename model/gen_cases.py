@@ -156,6 +156,9 @@ def case_fullscale_tap():
     return session, text
 
 
+ERROR45_STRONG_CYCLES = 300
+
+
 def case_error45():
     link = channel.Link(rotation=0.05, retardance=0.0, phase=np.pi / 4, frequency=0.0, linewidth=0.0)
     frames = pilot_frames(91, 32, 1024, 1)
@@ -168,8 +171,20 @@ def case_error45():
     session.run(cycles, sof, 800, 1200)
     session.write_ctrl(MODE_DD, 1, 7, 1)
     session.run(cycles, sof, 1200, 1500)
+
+    # full-scale FIR outputs
+    # With the main taps at 127 and the input 20% stronger, y reaches past 90 in both components, so the
+    # derotation by 45 degrees saturates zQ on both sides. Step shift 7 keeps the taps where they are written.
+    model = session.model
+    for i in range(4):
+        session.write(0, eqm.ADDR_TAP + (i * 4 + i) * model.taps + model.main, 127)
+    strong = channel.Link(rotation=0.05, retardance=0.0, phase=np.pi / 4, frequency=0.0, linewidth=0.0, gain=1.2)
+    cycles, sof, _, _ = link_block(93, ERROR45_STRONG_CYCLES, strong, frames)
+    session.run(cycles, sof, 0, ERROR45_STRONG_CYCLES)
     text = ("Carrier 45 degrees off, locked by the pilots with adaptation off, then CMA with shift 3 (every\n"
-            "error full scale) and DD, both with step shift 7, so the back-rotation saturates.")
+            "error full scale) and DD, both with step shift 7, so the back-rotation saturates. The main taps are\n"
+            "then written to 127 and the input level rises by 20% for 300 input cycles, which saturates the\n"
+            "derotation in both directions.")
     return session, text
 
 
