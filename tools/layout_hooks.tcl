@@ -1,5 +1,5 @@
-# Layout tool settings, sourced after a database is read by the routed steps
-# and by the abstract of a hardened level
+# Layout tool settings and the tool's own commands, sourced after a
+# database is read by the routed steps and by the abstract of a hardened level
 
 # Noise repair on wires over the hardened blocks
 # The repair buffers nets that run over or into a block against switching
@@ -15,3 +15,24 @@ if {[info exists ::repair_wires_over_blocks] && !$::repair_wires_over_blocks} {
 # (-bloat_occupied_layers) the closure reached 23 nm past the edge and over
 # the pins, and the top's detailed route stayed at some 19,000 violations.
 set ::abstract_lef_options {-edge_detail 0.15}
+
+# Extraction for timing inside the flow
+proc extract_for_timing {} {
+    extract_parasitics -ext_model_file $::rcx_rules -for_timing
+}
+
+# Router's own check of the routed level, with its count of violations
+proc route_violations {report} {
+    detailed_route -check_only -output_drc $report
+    return [detailed_route_num_drvs]
+}
+
+# Repair on extracted wires after detailed routing
+# The tool's command repairs, routes and extracts again in rounds, and
+# undoes a round that made timing worse.
+proc repair_after_routing {setup_margin hold_margin repair_options route_options} {
+    set_extraction_rules_file $::rcx_rules
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::rcx_rules] -repair_args $repair_options \
+        -route_args $route_options
+}
