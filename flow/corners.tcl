@@ -50,7 +50,7 @@ proc estimate_wires {parasitics} {
             estimate_parasitics -global_routing
         }
         extraction {
-            extract_parasitics -ext_model_file $::rcx_rules -for_timing
+            extract_for_timing
         }
         default {
             error "estimate_wires: no parasitics of kind $parasitics"

@@ -14,22 +14,19 @@ detailed_route -output_drc $report/drc_first.rpt -bottom_routing_layer $bottom_l
     -top_routing_layer $top_layer -verbose 1
 
 # Repair on extracted wires, hold as in repair_hold
-set_extraction_rules_file $rcx_rules
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rcx_rules] -repair_args $setup_repair_options \
-    -route_args [list -output_drc $report/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+repair_after_routing $setup_margin $hold_margin $setup_repair_options \
+    [list -output_drc $report/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 check_placement
 
 # Router check, then the database before extraction, which drops the
 # router's patches
-detailed_route -check_only -output_drc $report/drc.rpt
-set violations [detailed_route_num_drvs]
+set violations [route_violations $report/drc.rpt]
 puts "detail_route: $violations router violations"
 save_step 11_detail_route
 
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_for_timing
 report_corners 11_detail_route

@@ -17,7 +17,11 @@ if {[info exists block_master]} {
     set core_sites [expr {2 * $block_sites + $middle_sites + 2 * $edge_sites}]
 }
 
-initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+    -core_area [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]
 source $tracks_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
