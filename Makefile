@@ -11,8 +11,8 @@ rtl_folders_weq_slice := common slice
 rtl_folders_weq_top := common top slice
 
 LAYOUT_STEPS := 1_floorplan 2_pins 3_macros 4_power 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place \
-	9_clock_tree 10_global_route 11_detail_route 12_finish
-ROUTED_STEPS := 9_clock_tree 10_global_route 11_detail_route 12_finish
+	9_clock_tree 10_global_route 11_detail_route 12_eco 13_finish
+ROUTED_STEPS := 9_clock_tree 10_global_route 11_detail_route 12_eco 13_finish
 script_1_floorplan := flow/floorplan.tcl
 script_2_pins := flow/pins.tcl
 script_3_macros := flow/macros.tcl
@@ -24,7 +24,8 @@ script_8_detail_place := flow/detail_place.tcl
 script_9_clock_tree := flow/clock_tree.tcl
 script_10_global_route := flow/global_route.tcl
 script_11_detail_route := flow/detail_route.tcl
-script_12_finish := flow/finish.tcl
+script_12_eco := flow/eco.tcl
+script_13_finish := flow/finish.tcl
 
 COMMON := flow/platform.tcl flow/common.tcl
 ABSTRACT_CORNERS := SS FF TT
@@ -44,7 +45,7 @@ abstract: $(BUILD)/weq_slice/abstract/done
 stamp = $(BUILD)/$(1)/stamps/$(2)
 step_inputs = $(COMMON) constraints/$(1).func.sdc $(script_$(2)) \
 	$(if $(filter $(ROUTED_STEPS),$(2)),flow/corners.tcl flow/config/$(1).tcl,flow/config/$(1).tcl@before:Clock) \
-	$(if $(filter 12_finish,$(2)),flow/gds.py) \
+	$(if $(filter 13_finish,$(2)),flow/gds.py) \
 	$(if $(filter 2_pins,$(2)),flow/pins_$(1).tcl) $(if $(filter 3_macros,$(2)),flow/macros_$(1).tcl) $(if $(filter 4_power,$(2)),flow/power_$(1).tcl)
 
 define level_rules
@@ -52,7 +53,7 @@ define level_rules
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 floorplan-$(1): $(BUILD)/$(1)/4_power.odb
 place-$(1): $(BUILD)/$(1)/8_detail_place.odb
-route-$(1): $(BUILD)/$(1)/12_finish.odb
+route-$(1): $(BUILD)/$(1)/13_finish.odb
 
 $(call stamp,$(1),synth): FORCE
 	@$(PYTHON) flow/stamp.py $$@ tools/synth.tcl flow/platform.tcl flow/config/$(1).tcl@Synthesis \
@@ -64,11 +65,11 @@ $(BUILD)/$(1)/synth/$(1).v: $(call stamp,$(1),synth)
 	$$(call synthesize,$(1),$$(@D)/sources.f,$$(@D))
 	@grep -m1 cells $$(@D)/results.rpt
 
-equiv-$(1): $(BUILD)/$(1)/12_finish.odb
+equiv-$(1): $(BUILD)/$(1)/13_finish.odb
 	rm -rf $(BUILD)/$(1)/equiv
 	@mkdir -p $(BUILD)/$(1)/equiv/in
 	$(PYTHON) flow/rtl_files.py $(RTL) $$(rtl_folders_$(1)) > $(BUILD)/$(1)/equiv/sources.f
-	$(PYTHON) scripts/remove_output_ports.py --top $(1) $(BUILD)/$(1)/12_finish.v $(BUILD)/$(1)/equiv/in/net.v \
+	$(PYTHON) scripts/remove_output_ports.py --top $(1) $(BUILD)/$(1)/13_finish.v $(BUILD)/$(1)/equiv/in/net.v \
 		$(EQUIV_SCAN_OUTPUTS)
 	@$$(call prove_equivalence,$(1),$(BUILD)/$(1)/equiv/sources.f,$$(realpath $(BUILD))/$(1)/equiv)
 endef
@@ -101,7 +102,8 @@ previous_8_detail_place = $(BUILD)/$(1)/7_scan_stitch.odb
 previous_9_clock_tree = $(BUILD)/$(1)/8_detail_place.odb
 previous_10_global_route = $(BUILD)/$(1)/9_clock_tree.odb
 previous_11_detail_route = $(BUILD)/$(1)/10_global_route.odb
-previous_12_finish = $(BUILD)/$(1)/11_detail_route.odb
+previous_12_eco = $(BUILD)/$(1)/11_detail_route.odb
+previous_13_finish = $(BUILD)/$(1)/12_eco.odb
 previous_output = $(call previous_$(2),$(1))
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -112,7 +114,7 @@ $(foreach level,$(LEVELS),$(foreach step,$(LAYOUT_STEPS),$(eval $(call step_rule
 $(call stamp,weq_slice,abstract): FORCE
 	@$(PYTHON) flow/stamp.py $@ $(COMMON) flow/config/weq_slice.tcl constraints/weq_slice.func.sdc flow/abstract_routed.tcl
 
-$(BUILD)/weq_slice/abstract/done: $(BUILD)/weq_slice/12_finish.odb $(call stamp,weq_slice,abstract)
+$(BUILD)/weq_slice/abstract/done: $(BUILD)/weq_slice/13_finish.odb $(call stamp,weq_slice,abstract)
 	@mkdir -p $(@D) $(BUILD)/weq_slice/logs
 	$(foreach corner,$(ABSTRACT_CORNERS),CORNER=$(corner) $(call layout,weq_slice,flow/abstract_routed.tcl,$(BUILD)/weq_slice/logs/abstract_$(corner).log) && ) true
 	touch $@
@@ -162,7 +164,7 @@ MODES := func shift
 handoff-weq_slice: $(BUILD)/weq_slice/abstract/done
 handoff-weq_top: $(BUILD)/weq_top/abstract/done
 
-$(BUILD)/weq_top/abstract/done: $(BUILD)/weq_top/12_finish.odb flow/abstract_routed.tcl
+$(BUILD)/weq_top/abstract/done: $(BUILD)/weq_top/13_finish.odb flow/abstract_routed.tcl
 	@mkdir -p $(@D)
 	$(foreach corner,$(ABSTRACT_CORNERS),CORNER=$(corner) $(call layout,weq_top,flow/abstract_routed.tcl,$(BUILD)/weq_top/logs/abstract_$(corner).log) && ) true
 	touch $@
@@ -170,14 +172,14 @@ $(BUILD)/weq_top/abstract/done: $(BUILD)/weq_top/12_finish.odb flow/abstract_rou
 $(addprefix handoff-,$(LEVELS)): handoff-%:
 	@mkdir -p $(HANDOFF)/$*
 	$(foreach mode,$(MODES),MODE=$(mode) HANDOFF_DIR=$(HANDOFF)/$* $(call layout,$*,flow/handoff.tcl,$(BUILD)/$*/logs/handoff_$(mode).log) && ) true
-	cp $(BUILD)/$*/12_finish.gds $(HANDOFF)/$*/$*.gds
-	cp $(BUILD)/$*/12_finish.v $(HANDOFF)/$*/$*.v
-	cp $(BUILD)/$*/12_finish.spef $(HANDOFF)/$*/$*.spef
+	cp $(BUILD)/$*/13_finish.gds $(HANDOFF)/$*/$*.gds
+	cp $(BUILD)/$*/13_finish.v $(HANDOFF)/$*/$*.v
+	cp $(BUILD)/$*/13_finish.spef $(HANDOFF)/$*/$*.spef
 	cp $(BUILD)/$*/abstract/$*.lef $(BUILD)/$*/abstract/$*_*.lib $(HANDOFF)/$*/
 	@ls $(HANDOFF)/$*
 
 # Flat timing of the finished top with its slices, at each corner
-flat-timing: $(BUILD)/weq_slice/12_finish.odb $(BUILD)/weq_top/12_finish.odb
+flat-timing: $(BUILD)/weq_slice/13_finish.odb $(BUILD)/weq_top/13_finish.odb
 	@mkdir -p $(CHECKS)/flat
 	$(foreach corner,SS FF,CORNER=$(corner) $(call layout,weq_top,scripts/flat_timing.tcl,$(CHECKS)/flat/flat_$(corner).log) && ) true
 	@grep -h '^flat' $(CHECKS)/flat/flat_SS.log $(CHECKS)/flat/flat_FF.log

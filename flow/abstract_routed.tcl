@@ -7,12 +7,12 @@ set out_dir $build_dir/abstract
 file mkdir $out_dir
 
 read_libraries $corner
-read_db $build_dir/12_finish.odb
+read_db $build_dir/13_finish.odb
 set abstract_lef_options {-bloat_occupied_layers}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
-read_spef $build_dir/12_finish.spef
+read_spef $build_dir/13_finish.spef
 
 # The view is written without the port drivers, since write_timing_model
 # would count the driving cell into every arc and the top drives the pins

@@ -8,8 +8,8 @@ set out_dir $::env(HANDOFF_DIR)
 file mkdir $out_dir
 
 read_libraries SS
-read_db $build_dir/12_finish.odb
-read_spef $build_dir/12_finish.spef
+read_db $build_dir/13_finish.odb
+read_spef $build_dir/13_finish.spef
 set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
 write_sdc $out_dir/$level.$mode.sdc

@@ -56,7 +56,7 @@ def main():
 
     # Router violations and unrouted nets, from the finishing step's log
     log = pathlib.Path(args.build) / args.level / "logs" / f"{args.stage}.log"
-    if args.stage == "12_finish" and log.exists():
+    if args.stage == "13_finish" and log.exists():
         text = log.read_text(errors="replace")
         for what, key in (("router violations", "router_drc"), ("unrouted nets", "unrouted")):
             match = re.search(rf"^finish: (\d+) {what}$", text, re.M)

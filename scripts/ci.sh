@@ -44,7 +44,7 @@ step xcheck make xcheck THREADS=2
 
 last_stage() {
     local level=$1
-    for stage in 12_finish 11_detail_route 10_global_route 9_clock_tree 8_detail_place; do
+    for stage in 13_finish 12_eco 11_detail_route 10_global_route 9_clock_tree 8_detail_place; do
         if [ -f "build/$level/$stage.odb" ]; then
             echo "$stage"
             return
@@ -78,7 +78,7 @@ done
 for level in $LEVELS; do
     stage=$(last_stage "$level")
     if [[ " $ROUTED_LEVELS " == *" $level "* ]]; then
-        stage=12_finish
+        stage=13_finish
     fi
     step "flow_checks_$level" python3 scripts/check_flow.py "$level" --stage "$stage"
     step "floorplan_$level" python3 scripts/check_floorplan.py "$level" --pending signoff/pending

@@ -31,16 +31,16 @@ foreach lib [cell_libs $corner] {
 foreach memory $memories {
     read_liberty $lib_dir/$memory.lib
 }
-read_verilog $build_root/weq_slice/12_finish.v
-read_verilog $build_root/weq_top/12_finish.v
+read_verilog $build_root/weq_slice/13_finish.v
+read_verilog $build_root/weq_top/13_finish.v
 link_design -hier weq_top
 
 set ::clock_tree_built 1
 read_sdc constraints/weq_top.func.sdc
 source $rc_script
-read_spef $build_root/weq_top/12_finish.spef
+read_spef $build_root/weq_top/13_finish.spef
 foreach slice $slices {
-    read_spef -path $slice $build_root/weq_slice/12_finish.spef
+    read_spef -path $slice $build_root/weq_slice/13_finish.spef
 }
 set_propagated_clock [all_clocks]
 

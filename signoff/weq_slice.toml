@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/weq_slice/synth/weq_slice.v"
-def = "build/weq_slice/12_finish.def"
-gds = "build/weq_slice/12_finish.gds"
+def = "build/weq_slice/13_finish.def"
+gds = "build/weq_slice/13_finish.gds"
 
 [[mode]]
 name = "func"

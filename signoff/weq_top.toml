@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/weq_top/synth/weq_top.v"
-def = "build/weq_top/12_finish.def"
-gds = "build/weq_top/12_finish.gds"
+def = "build/weq_top/13_finish.def"
+gds = "build/weq_top/13_finish.gds"
 
 [[mode]]
 name = "func"
@@ -26,7 +26,7 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "weq_slice"
 lef = "build/weq_slice/abstract/weq_slice.lef"
-gds = "build/weq_slice/12_finish.gds"
+gds = "build/weq_slice/13_finish.gds"
 lib = { slow = "build/weq_slice/abstract/weq_slice_SS.lib", fast = "build/weq_slice/abstract/weq_slice_FF.lib", typical = "build/weq_slice/abstract/weq_slice_TT.lib" }
 
 [[inserted]]

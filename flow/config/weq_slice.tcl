@@ -95,6 +95,9 @@ set setup_repair_options {-few_cells}
 # area than buffers do.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# ECO on the routed database, with the top's setup margin
+set eco_setup_margin 5
+
 # Finish. Each threshold flavour needs fillers of its own implant. The
 # register files have no drawn layout and stay empty in the GDS.
 set filler_cells {

@@ -102,6 +102,11 @@ set setup_repair_options {-few_cells}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_wires_over_blocks 0
 
+# ECO on the routed database. Sign-off's extraction read the worst spine
+# crossing 1.7 ps later than the flow's own, so the last repair aims 5 ps
+# past the constraints.
+set eco_setup_margin 5
+
 # Finish
 set filler_cells {
     FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
