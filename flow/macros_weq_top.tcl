@@ -19,6 +19,26 @@ foreach {name place} $slice_places {
     place_block $inst $column($side) $row($level) $orientation
 }
 
+# Via keep-out along the slices' pin edges
+# The slice's pins lie in its closed edge band, where only a wire as narrow
+# as a pin fits. A via from M4 just outside the edge widened the M5 wire
+# into a pin and broke its spacing, so M4 is kept off a strip along each
+# pin edge and the M5 pins are reached by straight wires.
+set tech [[ord::get_db] getTech]
+set keepout [dbu $pin_edge_keepout]
+foreach {name place} $slice_places {
+    set box [[[block] findInst $name] getBBox]
+    lassign $place side level orientation
+    if {$level eq "north"} {
+        set strip [list [$box xMin] [expr {[$box yMin] - $keepout}] [$box xMax] [$box yMin]]
+    } else {
+        set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}]]
+    }
+    foreach layer $pin_edge_keepout_layers {
+        odb::dbObstruction_create [block] [$tech findLayer $layer] {*}$strip
+    }
+}
+
 # Pilot memories
 set die [[block] getDieArea]
 set srams {}

@@ -40,6 +40,8 @@ set sram_master fakeram7_256x32
 set sram_east_gap 12.0
 set sram_spacing 12.0
 set macro_halo 2.0
+set pin_edge_keepout 0.3
+set pin_edge_keepout_layers {M4}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
