@@ -127,6 +127,27 @@ proc pin_of {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# Supply stripe nearest to x beside a memory and its halo. The rails next
+# to the halo are fed from one side only, so the memory's clock buffer, the
+# strongest load on them, goes onto a stripe.
+proc stripe_beside {inst x} {
+    set box [$inst getBBox]
+    set halo [dbu $::macro_halo]
+    set best ""
+    foreach swire [[[block] findNet VDD] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+            set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+            if {$centre > [$box xMin] - $halo && $centre < [$box xMax] + $halo} continue
+            if {[$wire yMin] > [$box yMax] || [$wire yMax] < [$box yMin]} continue
+            if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+                set best $centre
+            }
+        }
+    }
+    return $best
+}
+
 # Each memory's clock pins hang on a copy of the nearest leaf buffer,
 # driven from that leaf's own source, because the pins' 25 fF each would
 # slow a common leaf by some 50 ps.
@@ -151,6 +172,10 @@ dict for {inst pins} $macro_clock_pins {
     }
     foreach iterm $iterms {
         $iterm connect [input_net $best]
+    }
+    set stripe [stripe_beside $inst $x]
+    if {$stripe ne ""} {
+        set x $stripe
     }
     insert_buffer -buffer_cell [[$best getMaster] getName] \
         -load_pins [lmap iterm $iterms {pin_of $iterm}] \

@@ -14,7 +14,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The register files have their supply on eleven M4 rails each. One pair of
 # core stripes over a file fed it through too few vias, so the file gets M5
-# stripes of its own at a fifth of the pitch, tied to the M6 stripes.
+# stripes of its own at a fifth of the pitch, tied to the M6 stripes. They
+# are wider than the M6 stripes, because sign-off feeds each file's current
+# in near its middle and the drop there is mostly in the vias, whose cut
+# count follows the stripe width.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
     -halo [lrepeat 4 $macro_halo]
 stripe sram M5 $stripe_m5_sram

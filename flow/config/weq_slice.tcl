@@ -43,7 +43,7 @@ set tap_distance 25
 set rail_width 0.018
 set stripe_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set stripe_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set stripe_m5_sram {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
+set stripe_m5_sram {width 0.312 spacing 0.096 pitch 1.08 offset 0.3}
 set supply_pin_layer M6
 
 # Scan
