@@ -233,9 +233,25 @@ module weq_ring_stop
   end
 
   // handshake rules
-  core_done_in_access: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  // The registers start anywhere at power-up, so each rule waits for a first reset of its domain.
+  bit core_reset_seen = 1'b0;
+  bit ring_reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_reset_seen <= 1'b1;
+    end
+  end
+
+  core_done_in_access: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_reset_seen)
     core_done |-> core_req);
-  request_fields_stable: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+  request_fields_stable: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !ring_reset_seen)
     request & $past(request) |-> $stable(held_we) & $stable(held_addr) & $stable(held_data));
 
 endmodule
