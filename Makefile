@@ -192,6 +192,7 @@ signoff: route handoff
 	for target in equiv xcheck scan-shift flat-timing; do $(MAKE) $$target || status=1; done; \
 	for level in $(LEVELS); do $(PYTHON) scripts/check_floorplan.py $$level || status=1; done; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --record || status=1; done; \
+	$(PYTHON) scripts/ir_sum.py || status=1; \
 	exit $$status
 
 # Checks of every landing
