@@ -1,4 +1,4 @@
-include = "signoff/weq_top.limits.toml"
+include = ["signoff/weq_top.limits.toml", "signoff/weq_top.bumps.toml"]
 design = "design.json"
 patience = 2
 
