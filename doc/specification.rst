@@ -604,6 +604,8 @@ ECO path count                     the base paths that would fail 10 ps of hold 
 Hold-buffer area                   hold buffers under 7% of cell area at each level            every routed
                                                                                                step of the
                                                                                                flow
+IR drop sum                        the slice's and the top's static drop added on each rail,   ``make
+                                   at most 3% of the supply                                    signoff``
 ECO constraints                    the ECO's mode constraints state 10 ps of hold              planned, with
                                    uncertainty and the 100 ps slew limit                       the ECO
 =================================  ==========================================================  ==============
@@ -611,6 +613,14 @@ ECO constraints                    the ECO's mode constraints state 10 ps of hol
 The floorplan and scan check is described in the Floorplan and scan check record, the two
 simulations in the Reset and scan shift record, and the flat timing in the Top to GDS record. The flow's
 routed steps print the hold buffers' count and share of cell area with their other figures.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The last changes before it came from the first
+whole sign-off runs, which found the handshake and mirror assertions armed before a first reset in
+gate-level runs from random starts. A later change to ``rtl/`` needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit message.
 
 Open points
 -----------

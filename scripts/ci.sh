@@ -33,10 +33,10 @@ signoff_step() {
 # Model
 step model_tests python3 -m pytest -q tests/test_model.py
 
-# Function at each level, beside the flow
+# Function at each level, beside the flow, with coverage since the RTL freeze
 for level in $LEVELS; do
     step "function_$level" signoff_step "signoff/$level.toml" \
-        --only lock,design,bench,mutants --out "build/signoff_ci/$level.function" &
+        --only lock,design,bench,mutants,coverage --out "build/signoff_ci/$level.function" &
 done
 
 # Four-state reset check on the RTL
