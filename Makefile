@@ -181,8 +181,10 @@ $(addprefix handoff-,$(LEVELS)): handoff-%:
 # Flat timing of the finished top with its slices, at each corner
 flat-timing: $(BUILD)/weq_slice/13_finish.odb $(BUILD)/weq_top/13_finish.odb
 	@mkdir -p $(CHECKS)/flat
-	$(foreach corner,SS FF,CORNER=$(corner) $(call layout,weq_top,scripts/flat_timing.tcl,$(CHECKS)/flat/flat_$(corner).log) && ) true
-	@grep -h '^flat' $(CHECKS)/flat/flat_SS.log $(CHECKS)/flat/flat_FF.log
+	status=0; \
+	$(foreach corner,SS FF,(CORNER=$(corner) $(call layout,weq_top,scripts/flat_timing.tcl,$(CHECKS)/flat/flat_$(corner).log)) || status=1; ) \
+	grep -h '^flat' $(CHECKS)/flat/flat_SS.log $(CHECKS)/flat/flat_FF.log; \
+	exit $$status
 
 # Whole sign-off of every level from a clean checkout, with the project's own
 # checks: the slice first, then the top with the slice as a hardened block.
