@@ -218,7 +218,8 @@ Requests that meet                           Outcome
 ring tap write and the same cycle's update   the write wins: A = tap << 19 and both halves' tap registers take
 of that tap                                  the written value, and that update's gradient is dropped
 pilot memory write and a pilot read          the read goes first; the write waits for a cycle without a pilot
-                                             read, which comes within 8 cycles
+                                             read, which comes within 8 cycles when frames are at least 8
+                                             symbols long
 two requests to one stop, the second         the second is refused (response with refused = 1) while the first
 arriving before the first is performed       is outstanding; the first completes normally
 ring write, then ring read of the same       the read is refused while the write is outstanding; once accepted
@@ -245,6 +246,12 @@ core reset while a write is outstanding      the write is lost if the core had n
 ring reset while a transfer is outstanding   a write may or may not be performed, a read posts no response
 writes to different stops                    independent, each stop in its own order
 ===========================================  ===================================================================
+
+Frames shorter than 8 symbols are outside normal use. With frame starts in consecutive slots, every core
+cycle carries a pilot read, so a ring access to a pilot memory waits as long as they last and a read of a
+pilot word gets no answer in that time. The top stop then holds that access and refuses every other
+request, also in the first ring cycle after a ring reset ends, until a cycle without a pilot read lets
+the access complete.
 
 Cases for the testbench
 -----------------------
