@@ -27,6 +27,9 @@ top, no branch     weq_top    GDS               +2.2      0       +12.8 FF   0  
 slice, new grid    weq_slice  GDS               +17.8     0       +12.2 FF   0         0       8,094
 top, main build    weq_top    GDS               +2.2      0       +12.8 FF   0         12      14,008
 top, north rows    weq_top    GDS               +1.0      0       +11.6 FF   0         12      14,143
+stripe buffers     weq_slice  GDS               +13.8     0       +4.1 FF    0         0       7,981
+edge keep-out      weq_top    GDS               +5.7      0       +10.1 FF   0         0       14,105
+M2 rails           weq_top    GDS               +5.4      0       +12.2 FF   0         0       14,180
 =================  =========  ================  ========  ======  =========  ========  ======  ==========
 
 Area is that of the level's standard cells and taps, without memories or slices. The top's synthesized
@@ -48,6 +51,8 @@ Record                         What it decided
                                levels shifts
 ``top_route.rst``              the top's tree balanced on the slices' views, the symbol registers'
                                branch, the slice abstract and pins, and the GDS of mirrored slices
+``last_misses.rst``            the ECO stage, the M4 keep-out at the slices' pin edges, the slice's
+                               clock buffers on stripes, and M2 rails in the top's spine
 =============================  ====================================================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by

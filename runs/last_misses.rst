@@ -1,0 +1,82 @@
+Last misses
+===========
+
+The first whole sign-off runs left the slice's IR drop, and at the top a setup miss of 0.7 ps, 12 router
+violations, an IR drop over the top's share and V1 spacing faults. This record gives the causes and the
+changes, which were judged on trial builds of both levels from the same commits before the main build.
+
+Slice IR drop
+-------------
+
+The slice's drop peaked at the clock buffer of each register file. The tree put the buffer next to the
+file's clock pins, which is the end of a row whose rails the file's halo cuts off, so those rails were fed
+from one side only, by the nearest M5 stripe 3.3 um away. The map of the trial route showed 10 mV there and
+about 1 mV on the rails around it. The file itself read 6.4 mV (0.91%), at the point near its middle where
+sign-off feeds in its 1.5 mW, and most of that lay in the single cuts of the vias from its M5 stripes.
+
+The buffer now sits on the nearest M5 stripe outside the halo, and the files' own M5 stripes go from
+0.12 um to 0.312 um, so their vias get more cuts. ``signoff run signoff/weq_slice.toml --only ir`` on the
+trial build of commit d397a5e::
+
+    PASS  ir  (after removing the pending rows, which the run asked for)
+            drop/VDD: 0.736 % (at most 0.8), 5.15 mV at clkbuf_4_2__f_core_clk (24.624, 9.99)
+            drop/VSS: 0.622 % (at most 0.8), 4.35 mV at clkbuf_4_2__f_core_clk (24.624, 9.72)
+
+The worst point is now a clock tree buffer at the halo of another file, with 0.064% to spare.
+
+Top router violations
+---------------------
+
+All 12 violations were M5 spacing faults at slice pins, three in each slice at the same places. The router
+had reached each of these pins from an M4 wire just outside the slice's edge, through a via whose M5
+landing is wider than the pin, and the landing reached into the slice's closed edge band. The top now keeps
+M4 off a strip of 0.3 um along each slice's pin edge, and the router reaches every pin by a straight M5
+wire. The trial route had no violation, and ``--only slack,electrical,routing`` passed routing.
+
+ECO stage and top setup
+-----------------------
+
+The new stage ``12_eco`` runs on the routed database ahead of fill. It repairs on extracted wires with a
+setup margin of 5 ps, because sign-off had read the worst spine crossing 1.7 ps below the flow's own
+figure, and it routes again any net that the router's check still marks. On the trial build it took the
+worst setup slack from +0.6 ps to +5.7 ps with one cell, and sign-off read::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        36 of 37 items passed
+            fail pending/setup/func/SS: nothing fails under the pending row weq_top:slack:setup/func/SS: remove the row
+    PASS  routing      6 of 6 items passed
+    figures: setup_slack_ns=0.008828 hold_slack_ns=0.009705
+
+Top IR drop and V1 spacing
+--------------------------
+
+With bump sites as sources (48 VDD and 40 VSS bumps at 43.2 um per rail, three points along the M9 strap
+under each pad), the first whole run read 2.33% on VDD, against 2.2%. The voltage map showed 8 to 12 mV
+all along the spine and 13 to 16 mV at its east end, against about 1 mV at the slices' pins, so the drop lay
+in the spine's own rails rather than in the mesh or the bump spacing. The spine's cells had only M1 rails,
+joined to the M5 stripes every 5.4 um. The same run's DRC found 164 V1 pairs without an M2 end cap (rule
+V1.S.3), the fault that the slice's M2 rails had cured. The spine now has M2 rails over the M1 rails.
+
+Figures
+-------
+
+Flow figures at the finishing step; setup and hold at SS and FF from the flow's own extraction.
+
+======================  =========  ==========  ===========  ======  =============  ============  =====
+Build                   Level      Setup (ps)  Hold FF      DRC     Hold buffers   SLVT          Util.
+======================  =========  ==========  ===========  ======  =============  ============  =====
+before (top north rows  weq_slice  +17.8       +12.2        0       2.58%          14.8%         63.5%
+and slice new grid)     weq_top    +1.0        +11.6        12      1.0%           17.3%         -
+stripe buffers          weq_slice  +13.8       +4.1         0       2.71%          16.6%         62.7%
+edge keep-out, ECO      weq_top    +5.7        +10.1        0       0.60%          17.1%         -
+M2 rails (main build)   weq_top    +5.4        +12.2        0       0.96%          16.7%         -
+======================  =========  ==========  ===========  ======  =============  ============  =====
+
+The slice's hold at FF fell to +4.1 ps on one path, u_error.square_c7[3][1] to u_error.radius_c8[1][1]
+through a full adder's sum output, whose delay the library gives as -8.9 ps for a slow input edge. The
+routed repair's own working parasitics read that path at +12.2 ps, so it was not padded. The path meets the
+base revision's hold with 4 ps to spare, but not the ECO's 5 ps of extra uncertainty.
+
+The top's global route of the main build ended with no overflow, and flat timing of the main build read
++5.4 ps of setup and +0.2 ps of hold as the worst, 36.7 ps of skew across the hierarchy at SS and at most
+13.2 ps between facing registers. Its only miss is the symbol output latency, which stays open.
