@@ -30,7 +30,7 @@ script_13_finish := flow/finish.tcl
 COMMON := flow/platform.tcl flow/common.tcl
 ABSTRACT_CORNERS := SS FF TT
 
-.PHONY: all flow synth floorplan place route abstract equiv handoff images xcheck scan-shift flat-timing signoff ci clean FORCE
+.PHONY: all flow synth floorplan place route abstract equiv handoff images xcheck scan-shift flat-timing eco-room signoff ci clean FORCE
 all: flow
 flow: route
 synth: $(addprefix synth-,$(LEVELS))
@@ -186,12 +186,25 @@ flat-timing: $(BUILD)/weq_slice/13_finish.odb $(BUILD)/weq_top/13_finish.odb
 	grep -h '^flat' $(CHECKS)/flat/flat_SS.log $(CHECKS)/flat/flat_FF.log; \
 	exit $$status
 
+# Room for the ECO revision on each finished level: the endpoints that would
+# miss hold with 10 ps of uncertainty and the pins over 100 ps of slew,
+# against 4% of the level's instances, in both modes at both corners
+ECO_ROOM_RUNS := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,SS FF,$(level):$(mode):$(corner))))
+eco-room: $(BUILD)/weq_slice/13_finish.odb $(BUILD)/weq_top/13_finish.odb
+	@mkdir -p $(CHECKS)/eco_room
+	status=0; \
+	$(foreach run,$(ECO_ROOM_RUNS),(MODE=$(word 2,$(subst :, ,$(run))) CORNER=$(word 3,$(subst :, ,$(run))) \
+		$(call layout,$(word 1,$(subst :, ,$(run))),scripts/eco_room.tcl,$(CHECKS)/eco_room/$(subst :,_,$(run)).log)) \
+		|| status=1; ) \
+	grep -h '^eco_room' $(CHECKS)/eco_room/*.log; \
+	exit $$status
+
 # Whole sign-off of every level from a clean checkout, with the project's own
 # checks: the slice first, then the top with the slice as a hardened block.
 # Every check runs even when an earlier one fails, and any failure fails make.
 signoff: route handoff
 	status=0; \
-	for target in equiv xcheck scan-shift flat-timing; do $(MAKE) $$target || status=1; done; \
+	for target in equiv xcheck scan-shift flat-timing eco-room; do $(MAKE) $$target || status=1; done; \
 	for level in $(LEVELS); do $(PYTHON) scripts/check_floorplan.py $$level || status=1; done; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --record || status=1; done; \
 	$(PYTHON) scripts/ir_sum.py || status=1; \

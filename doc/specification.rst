@@ -598,9 +598,10 @@ Flat timing and clock latency      skew of at most 20 ps between facing port reg
                                    symbol output register latency of at most 195 ps at SS      flat-timing``,
                                    from the ``core_clk`` pin, and hold on the sample inputs    with ``make
                                    at FF                                                       signoff``
-ECO path count                     the base paths that would fail 10 ps of hold uncertainty    planned,
-                                   or the 100 ps slew limit, and the instances that their      before the
-                                   repair touches, against 4% of the instances                 base freeze
+ECO path count                     the endpoints that would miss hold with 10 ps of            ``make
+                                   uncertainty and the pins over 100 ps of slew, one changed   eco-room``,
+                                   instance each, against 4% of the level's instances, in      with ``make
+                                   both modes at SS and FF                                     signoff``
 Hold-buffer area                   hold buffers under 7% of cell area at each level            every routed
                                                                                                step of the
                                                                                                flow
