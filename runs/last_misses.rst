@@ -80,3 +80,11 @@ base revision's hold with 4 ps to spare, but not the ECO's 5 ps of extra uncerta
 The top's global route of the main build ended with no overflow, and flat timing of the main build read
 +5.4 ps of setup and +0.2 ps of hold as the worst, 36.7 ps of skew across the hierarchy at SS and at most
 13.2 ps between facing registers. Its only miss is the symbol output latency, which stays open.
+
+The placement of the main build has one 10 um bin above the floorplan check's 71%: the bin at (100, 0) um
+below the YI register file reads 73.6%, against 67.9% for the densest bin before. The bin has rows only in
+the 2.3 um beneath the file's halo and in a strip beside it, and these hold 85 port buffers and 56 repair
+buffers for the pins under the file, against 78 and 41 before. The wider stripes over the files were the
+only change ahead of placement, and the placer's response to them moved these buffers. The bin stands in
+``signoff/pending``; raising the register files by a micrometre would give those buffers more rows.
+
