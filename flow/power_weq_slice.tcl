@@ -21,5 +21,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
     -halo [lrepeat 4 $macro_halo]
 stripe sram M5 $stripe_m5_sram
-add_pdn_connect -grid sram -layers {M4 M5}
+# The files have no drawn layout, so a via's M4 landing stands alone in the
+# GDS. Across a whole stripe it is as tall as the file's rail, an even
+# multiple of M4's minimum width, which the kit's rules bar (M4.W.3), so these
+# vias keep to two cuts and a landing of minimum width.
+add_pdn_connect -grid sram -layers {M4 M5} -max_columns 2
 add_pdn_connect -grid sram -layers {M5 M6}
