@@ -14,7 +14,10 @@ if {[info exists ::repair_wires_over_blocks] && !$::repair_wires_over_blocks} {
 # beyond, so the top reaches the pins from outside. With whole layers closed
 # (-bloat_occupied_layers) the closure reached 23 nm past the edge and over
 # the pins, and the top's detailed route stayed at some 19,000 violations.
-set ::abstract_lef_options {-edge_detail 0.15}
+# The edge shapes are not grown either: grown, they merged into one M5 strip
+# over the pins, and the router marked six notches at two pins below the
+# register files, where the slice's own wires leave the pins on M4.
+set ::abstract_lef_options {-edge_detail 0.15 -bloat_factor 0}
 
 # Extraction for timing inside the flow
 proc extract_for_timing {} {

@@ -10,8 +10,10 @@ synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(THREADS) > $(3)/synth.l
 	|| { tail -20 $(3)/synth.log; exit 1; }
 
 # layout step: $(call layout,LEVEL,SCRIPT,LOG)
-# The routed steps source LAYOUT_HOOKS, which holds the tool's own settings.
-layout = LEVEL=$(1) BUILD_ROOT=$(BUILD) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit \
+# The routed steps and the abstract source LAYOUT_HOOKS_FILE, which holds the
+# tool's own settings, so it is one of their inputs.
+LAYOUT_HOOKS_FILE := tools/layout_hooks.tcl
+layout = LEVEL=$(1) BUILD_ROOT=$(BUILD) LAYOUT_HOOKS=$(LAYOUT_HOOKS_FILE) $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit \
 	-log $(3) $(2) > /dev/null 2>&1 || { tail -30 $(3); exit 1; }
 
 # RTL simulation in four states: $(call simulate,SOURCES,TOP,LOG)
