@@ -44,7 +44,7 @@ abstract: $(BUILD)/weq_slice/abstract/done
 # Inputs of each step, by content
 stamp = $(BUILD)/$(1)/stamps/$(2)
 step_inputs = $(COMMON) constraints/$(1).func.sdc $(script_$(2)) \
-	$(if $(filter $(ROUTED_STEPS),$(2)),flow/corners.tcl flow/config/$(1).tcl,flow/config/$(1).tcl@before:Clock) \
+	$(if $(filter $(ROUTED_STEPS),$(2)),flow/corners.tcl $(LAYOUT_HOOKS_FILE) flow/config/$(1).tcl,flow/config/$(1).tcl@before:Clock) \
 	$(if $(filter 13_finish,$(2)),flow/gds.py) \
 	$(if $(filter 2_pins,$(2)),flow/pins_$(1).tcl) $(if $(filter 3_macros,$(2)),flow/macros_$(1).tcl) $(if $(filter 4_power,$(2)),flow/power_$(1).tcl)
 
@@ -112,7 +112,7 @@ $(foreach level,$(LEVELS),$(foreach step,$(LAYOUT_STEPS),$(eval $(call step_rule
 # Slice abstract for the top: LEF of the routed slice and one timing view per
 # corner, each written in a session of its own
 $(call stamp,weq_slice,abstract): FORCE
-	@$(PYTHON) flow/stamp.py $@ $(COMMON) flow/config/weq_slice.tcl constraints/weq_slice.func.sdc flow/abstract_routed.tcl
+	@$(PYTHON) flow/stamp.py $@ $(COMMON) $(LAYOUT_HOOKS_FILE) flow/config/weq_slice.tcl constraints/weq_slice.func.sdc flow/abstract_routed.tcl
 
 $(BUILD)/weq_slice/abstract/done: $(BUILD)/weq_slice/13_finish.odb $(call stamp,weq_slice,abstract)
 	@mkdir -p $(@D) $(BUILD)/weq_slice/logs
@@ -164,7 +164,7 @@ MODES := func shift
 handoff-weq_slice: $(BUILD)/weq_slice/abstract/done
 handoff-weq_top: $(BUILD)/weq_top/abstract/done
 
-$(BUILD)/weq_top/abstract/done: $(BUILD)/weq_top/13_finish.odb flow/abstract_routed.tcl
+$(BUILD)/weq_top/abstract/done: $(BUILD)/weq_top/13_finish.odb flow/abstract_routed.tcl $(LAYOUT_HOOKS_FILE)
 	@mkdir -p $(@D)
 	$(foreach corner,$(ABSTRACT_CORNERS),CORNER=$(corner) $(call layout,weq_top,flow/abstract_routed.tcl,$(BUILD)/weq_top/logs/abstract_$(corner).log) && ) true
 	touch $@
