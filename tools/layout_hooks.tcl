@@ -16,7 +16,7 @@ if {[info exists ::repair_wires_over_blocks] && !$::repair_wires_over_blocks} {
 # the pins, and the top's detailed route stayed at some 19,000 violations.
 # The edge shapes are not grown either: grown, they merged into one M5 strip
 # over the pins, and the router marked six notches at two pins below the
-# register files, where the slice's own wires leave the pins on M4.
+# register files, where the slice's M4 blockage begins 48 nm from the edge.
 set ::abstract_lef_options {-edge_detail 0.15 -bloat_factor 0}
 
 # Extraction for timing inside the flow
