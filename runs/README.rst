@@ -30,6 +30,9 @@ top, north rows    weq_top    GDS               +1.0      0       +11.6 FF   0  
 stripe buffers     weq_slice  GDS               +13.8     0       +4.1 FF    0         0       7,981
 edge keep-out      weq_top    GDS               +5.7      0       +10.1 FF   0         0       14,105
 M2 rails           weq_top    GDS               +5.4      0       +12.2 FF   0         0       14,180
+main build         weq_slice  GDS               +16.5     0       +4.2 FF    0         0       7,922
+slice sign-off 3   weq_slice  sign-off          +20.7     0       +12.4 FF   -         0       7,928
+ungrown abstract   weq_top    GDS               +5.3      0       +13.0 FF   0         0       14,033
 =================  =========  ================  ========  ======  =========  ========  ======  ==========
 
 Area is that of the level's standard cells and taps, without memories or slices. The top's synthesized
@@ -45,14 +48,15 @@ Record                         What it decided
 ``early_signoff.rst``          the port budgets that the slice's and the top's sign-off read
 ``logic_checks.rst``           the crossings that both levels list, and the top's scan input budget
 ``slice_route.rst``            the slice's clock tree, routing, repair margins, port buffers and grid
-``slice_signoff.rst``          the slice's whole sign-off runs, their misses and fixes
+``slice_signoff.rst``          the slice's whole sign-off runs, their misses and fixes, and its pass
 ``top_signoff.rst``            the top's timing, electrical and clock checks, and the north rows
 ``reset_and_scan_shift.rst``   no output is unknown after reset, and every chain of both placed
                                levels shifts
 ``top_route.rst``              the top's tree balanced on the slices' views, the symbol registers'
                                branch, the slice abstract and pins, and the GDS of mirrored slices
 ``last_misses.rst``            the ECO stage, the M4 keep-out at the slices' pin edges, the slice's
-                               clock buffers on stripes, and M2 rails in the top's spine
+                               clock buffers on stripes, M2 rails in the top's spine, the slice
+                               abstract's ungrown edge shapes, and the figures of the main build
 =============================  ====================================================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by

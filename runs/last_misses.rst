@@ -88,3 +88,60 @@ buffers for the pins under the file, against 78 and 41 before. The wider stripes
 only change ahead of placement, and the placer's response to them moved these buffers. The bin stands in
 ``signoff/pending``; raising the register files by a micrometre would give those buffers more rows.
 
+
+Router notches at two slice pins
+--------------------------------
+
+The top rebuilt on the slice with two-cut register file vias ended its detailed route and its ECO stage
+with six router markers, all of type "Same Net" on M5 at the same two pins of each slice (``tap_h[626]``
+and ``win_xi[9]`` in the slice's own frame, below the XQ and XI register files)::
+
+    violation type: Same Net
+        srcs: net:net9517 net:
+        bbox = (32.3280, 85.2360) - (32.3520, 85.3200) on Layer M5
+
+The second source is the slice's abstract. It kept real shapes within 0.15 um of the pin edge, but grew
+them by the default factor, and on M5 the grown shapes merged into one strip from x = 0.24 um to 162.36 um
+over the pins. The router counts such a blockage as part of the pin it overlaps, and at these two pins,
+below the register files, where the slice's M4 blockage begins 48 nm from the edge, the top's wire and the
+strip formed a notch. The ECO stage routed five of
+these nets again with the same result, and a trial with the M4 keep-out widened to 0.6 um and M6 added
+kept eight markers at the same pins.
+
+The abstract now keeps the edge shapes as drawn (``-bloat_factor 0`` beside ``-edge_detail 0.15`` in
+the layout hooks). A trial top with a grow factor of 1 kept two markers, and with 0 it routed with none.
+The layout hooks are now an input of the routed steps and the abstract, so a change to them rebuilds both.
+
+Main build of commit e659a51
+----------------------------
+
+Both levels were rebuilt from an empty build folder with ``make route THREADS=8``. The top's global route
+ended with no overflow (M4 46%, M6 45% of their resources). Flow figures at the finishing step, as in the
+table above:
+
+======================  =========  ==========  ===========  ======  =============  ============  =====
+Build                   Level      Setup (ps)  Hold FF      DRC     Hold buffers   SLVT          Util.
+======================  =========  ==========  ===========  ======  =============  ============  =====
+ungrown abstract        weq_slice  +16.5       +4.2         0       2.77%          16.5%         62.7%
+(main build)            weq_top    +5.3        +13.0        0       0.94%          17.3%         -
+======================  =========  ==========  ===========  ======  =============  ============  =====
+
+``make flat-timing`` on this build read, with both netlists and each level's SPEF:
+
+=====================================  ==================  ==================
+Figure                                 SS                  FF
+=====================================  ==================  ==================
+worst setup slack                      +5.3 ps             +172.6 ps
+worst hold slack                       +19.9 ps            +4.2 ps
+skew across the hierarchy              32.1 ps             20.9 ps
+skew between facing register groups    17.0 ps at most     3.6 ps at most
+symbol register latency                356.2 to 366.4 ps   218.5 to 226.6 ps
+=====================================  ==================  ==================
+
+SS fails only on the symbol register latency, which stays open. ``make eco-room`` counts one slice endpoint
+that would miss hold with 10 ps of uncertainty (-0.8 ps at FF, the path above) and one top pin over a
+100 ps slew limit: the input of the first clock buffer after the root, ``clkbuf_1_0__f_core_clk/A`` at
+105 ps at SS, at the end of a 148 um root wire that the router took through the spine in short M5 and M6
+pieces. Sign-off's 150 ps limit holds for it, but the ECO keeps the clock tree, so the ECO revision will
+need this wire rerouted or counted as a clock net. ``make scan-shift`` shifted all 9 slice chains and 52
+top chains, and ``make xcheck`` found no unknown output after reset.

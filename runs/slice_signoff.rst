@@ -89,3 +89,38 @@ reset (commit 8a49cef), ``--only gatesim`` passed::
 The IR drop stays open in ``signoff/pending``. Its worst points are now the clock buffers that drive the
 register files, next to the register files themselves, and the cells' drop is set by the number of via
 stacks from the rails to the M5 stripes, which the pin places on the south edge limit.
+
+Third whole run
+---------------
+
+The third whole run, ``signoff run signoff/weq_slice.toml --record -j 6``, was made on the slice of the main
+build of commit e659a51 (``make route``), with the clock buffers of the register files on supply stripes,
+the wider stripes over the files and two-cut vias from M4 to M5 under them (Last misses record). It took
+46 minutes and ended ``SIGNOFF PASS`` with 27 checks passed and none failed::
+
+    PASS  ir           2 of 2 items passed, 1294 s
+    PASS  gatesim      22 of 22 items passed, 1332 s
+    PASS  drc          3 of 3 items passed, 1357 s
+    PASS  mutants      2 of 2 items passed, 1535 s
+    PASS  clocks       16 of 16 items passed, 2761 s
+    figures: bench_symbols_per_cycle=4 synth_cells=41981 die_area_um2=13386 core_area_um2=13386
+             cell_area_um2=7927.9 wire_length_um=3.4778e+05 power_mw=59.151 period_ns=0.6779
+             setup_slack_ns=0.020747 hold_slack_ns=0.01243
+    SIGNOFF PASS weq_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+===============================  ==================  ==================  ===============================
+Item                             Second whole run    Third whole run     Worst point in the third run
+===============================  ==================  ==================  ===============================
+setup, func SS                   +25.3 ps            +20.7 ps            u_error.factor_c9 to product_c10
+hold, func FF                    +11.9 ps            +12.4 ps            scan path into a gradient
+                                                                         product register
+IR drop, VDD                     1.383%, failed      0.724%              clock buffer at the XI
+                                                                         register file's halo
+IR drop, VSS                     1.064%, failed      0.702%              XI register file
+port skew, core_clk SS           -                   5.4 ps of 33.9      gradient output registers
+gate-level runs                  0 of 22 passed      22 of 22 passed     -
+===============================  ==================  ==================  ===============================
+
+The drop leaves 0.076% of the slice's 0.8% share on VDD. The run wrote its figures to ``runs/signoff.csv``.
+The flow's own extraction reads the worst hold at FF as +4.2 ps, on u_error.square_c7 to radius_c8, and
+the ECO room count in the Last misses record starts from that lower figure.
