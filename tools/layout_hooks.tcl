@@ -14,10 +14,13 @@ if {[info exists ::repair_wires_over_blocks] && !$::repair_wires_over_blocks} {
 # beyond, so the top reaches the pins from outside. With whole layers closed
 # (-bloat_occupied_layers) the closure reached 23 nm past the edge and over
 # the pins, and the top's detailed route stayed at some 19,000 violations.
-# The edge shapes are not grown either: grown, they merged into one M5 strip
-# over the pins, and the router marked six notches at two pins below the
-# register files, where the slice's M4 blockage begins 48 nm from the edge.
-set ::abstract_lef_options {-edge_detail 0.15 -bloat_factor 0}
+# The edge shapes grow by the smallest factor. At the default factor they
+# merged into one M5 strip over the pins, and the router marked six notches
+# at two pins below the register files. Not grown, they gave sign-off's own
+# router check some 3,900 end-of-line markers at the pins. At a factor of 1
+# sign-off's check is clean, and this router keeps two spacing markers at
+# the win_xi[9] pins of the north slices.
+set ::abstract_lef_options {-edge_detail 0.15 -bloat_factor 1}
 
 # Extraction for timing inside the flow
 proc extract_for_timing {} {
