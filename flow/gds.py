@@ -84,8 +84,11 @@ if missing:
     print(f"gds: no layout for {', '.join(missing)}")
     sys.exit(1)
 
+# No write time in the header, so that a rebuild from the same inputs gives
+# the same file, which the top's sign-off compares with the slice's own run.
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.clear_cells()
 save.add_cell(top.cell_index())
 layout.write(out, save)
