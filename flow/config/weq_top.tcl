@@ -51,8 +51,11 @@ set rail_width 0.018
 set stripe_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set stripe_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set stripe_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
-set stripe_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set stripe_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+# The mesh also carries the four slices' 240 mW down to their pins. With
+# 1.6 um straps every 21.6 um it dropped 30 mV there, so the straps are as
+# wide as the rules allow (2 um) at half the pitch.
+set stripe_m8 {width 2.0 spacing 1.4 pitch 10.8 offset 4.0}
+set stripe_m9 {width 2.0 spacing 1.4 pitch 10.8 offset 4.0}
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 set supply_pin_layer M9
