@@ -19,7 +19,7 @@ if {[info exists ::repair_wires_over_blocks] && !$::repair_wires_over_blocks} {
 # at two pins below the register files. Not grown, they gave sign-off's own
 # router check some 3,900 end-of-line markers at the pins. At a factor of 1
 # sign-off's check is clean, and this router keeps two spacing markers at
-# the win_xi[9] pins of the north slices.
+# the win_xi[7] pins of the north slices.
 set ::abstract_lef_options {-edge_detail 0.15 -bloat_factor 1}
 
 # Extraction for timing inside the flow
