@@ -81,3 +81,64 @@ coverage       lines 74.5%, branches 61.7% (pending)                       New c
 
 The Last misses record gives the fixes and their figures.
 
+
+Second whole run
+----------------
+
+After the slice's third whole run had passed, ``signoff run signoff/weq_top.toml --record -j 12`` was run
+whole on the top of the main build of commit e659a51. It took 38 minutes and ended ``SIGNOFF FAIL`` with
+27 checks passed. The gate-level runs, DRC, levels (the slice's own run judged the same GDS), slack,
+electrical, clocks, coverage and mutants passed::
+
+    PASS  gatesim      22 of 22 items passed, 796 s
+    PASS  slack        36 of 36 items passed, 891 s
+    PASS  drc          3 of 3 items passed, 2232 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: synth_cells=80101 die_area_um2=84701 core_area_um2=55232 cell_area_um2=14103
+             wire_length_um=1.2566e+06 power_mw=291.01 setup_slack_ns=0.002039 hold_slack_ns=0.012972
+
+Setup slack was +2.0 ps at SS, on u_slice2/grad_pg[1120] to a west half-sum register, and hold slack
++13.0 ps at FF. The worst slew was 122.6 ps at SS on a load buffer, and the worst port skew 8.1 ps against
+33.9 ps. These failed:
+
+=============  ==========================================================  ================================
+Check          Sign-off's line                                             Cause and fix
+=============  ==========================================================  ================================
+ir             ``drop/VDD: 4.3524 % (at most 2.2), 30.5 mV at u_slice2     This run was the first to count
+               (85.698, 46.623)``; ``drop/VSS: 4.4033 %, 30.8 mV at        the slices' power, 246.8 mW of
+               u_slice3``                                                  blocks in 291 mW, because the
+                                                                           slice's own run now judged the
+                                                                           same GDS. The M8/M9 mesh of
+                                                                           1.6 um straps every 21.6 um
+                                                                           could not spread about 9 mA a
+                                                                           bump; the spine's east end read
+                                                                           24.8 mV as well. The straps are
+                                                                           now 2 um, the widest the rules
+                                                                           allow, every 10.8 um.
+routing        ``rules/Lef58EolKeepOut/M5: 3584``, ``rules/Lef58EolKeepOut  The slice abstract's edge shapes
+               /M4: 352``, each between a top net and ``inst:u_sliceN`` at  had been written ungrown to clear
+               the slices' pin edges                                       six router markers (Last misses
+                                                                           record). Sign-off's router check
+                                                                           holds the top's wire ends to the
+                                                                           slices' own wires beside each
+                                                                           pin. They now grow by a factor
+                                                                           of 1.
+=============  ==========================================================  ================================
+
+Both fixes were judged on trial tops built from the same commit with ``signoff run --only``:
+
+=====================================  ==================  ==================  ==================
+Item                                   Second whole run    Denser mesh         Growth factor 1
+=====================================  ==================  ==================  ==================
+IR drop VDD (at most 2.2%)             4.35%               1.24%               -
+IR drop VSS (at most 2.2%)             4.40%               1.17%               -
+sign-off router check markers          3,936               3,926               0
+flow router markers                    0                   0                   2
+=====================================  ==================  ==================  ==================
+
+With the denser mesh the worst VDD point moved to the spine's east end, 8.69 mV at (333.99, 143.91) um.
+A trial at the default factor also passed sign-off's routing check, but kept six flow markers. The two
+markers that the flow's router keeps at a growth factor of 1 are spacing markers between a top
+net and the abstract at the ``win_xi[7]`` pins of ``u_slice0`` and ``u_slice1``, which sign-off's router
+check does not mark. They stand in ``signoff/pending``, and the DRC of the merged GDS judges the real
+shapes there.
