@@ -33,9 +33,15 @@ M2 rails           weq_top    GDS               +5.4      0       +12.2 FF   0  
 main build         weq_slice  GDS               +16.5     0       +4.2 FF    0         0       7,922
 slice sign-off 3   weq_slice  sign-off          +20.7     0       +12.4 FF   -         0       7,928
 ungrown abstract   weq_top    GDS               +5.3      0       +13.0 FF   0         0       14,033
+top sign-off 2     weq_top    sign-off          +2.0      0       +13.0 FF   -         3,936   14,103
+denser mesh        weq_top    GDS               +5.4      0       +12.7 FF   0         2       14,114
+slice sign-off 4   weq_slice  sign-off          +20.7     0       +12.4 FF   -         0       7,928
+top sign-off 3     weq_top    sign-off          +5.0      0       +12.7 FF   -         0       14,063
 =================  =========  ================  ========  ======  =========  ========  ======  ==========
 
-Area is that of the level's standard cells and taps, without memories or slices. The top's synthesized
+DRC is the router's own count at the last step reached, and in a sign-off row the markers of sign-off's
+router check; the sign-off rows' DRC decks found no error beyond a stock block's. Area is that of the
+level's standard cells and taps, without memories or slices. The top's synthesized
 area leaves out the slices, which it reads as black boxes.
 
 =============================  ====================================================================
@@ -49,7 +55,8 @@ Record                         What it decided
 ``logic_checks.rst``           the crossings that both levels list, and the top's scan input budget
 ``slice_route.rst``            the slice's clock tree, routing, repair margins, port buffers and grid
 ``slice_signoff.rst``          the slice's whole sign-off runs, their misses and fixes, and its pass
-``top_signoff.rst``            the top's timing, electrical and clock checks, and the north rows
+``top_signoff.rst``            the top's timing, electrical and clock checks, the north rows, and
+                               its whole runs with the denser M8/M9 mesh and the open IR drop
 ``reset_and_scan_shift.rst``   no output is unknown after reset, and every chain of both placed
                                levels shifts
 ``top_route.rst``              the top's tree balanced on the slices' views, the symbol registers'

@@ -124,3 +124,12 @@ gate-level runs                  0 of 22 passed      22 of 22 passed     -
 The drop leaves 0.076% of the slice's 0.8% share on VDD. The run wrote its figures to ``runs/signoff.csv``.
 The flow's own extraction reads the worst hold at FF as +4.2 ps, on u_error.square_c7 to radius_c8, and
 the ECO room count in the Last misses record starts from that lower figure.
+
+Fourth whole run
+----------------
+
+The GDS is now written without a time stamp (commit 45b39ce), so the slice of the main build of commit
+55d374d differs from the third run's only in the header of its GDS, and a rebuild at 4 threads gave the same
+GDS and DEF byte for byte. The same command on it took 44 minutes and gave the third run's figures and
+``SIGNOFF PASS weq_slice: 27 passed``. This is the run that the top's ``levels`` check matches to the
+slice's GDS.

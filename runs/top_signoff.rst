@@ -115,9 +115,9 @@ ir             ``drop/VDD: 4.3524 % (at most 2.2), 30.5 mV at u_slice2     This 
                                                                            24.8 mV as well. The straps are
                                                                            now 2 um, the widest the rules
                                                                            allow, every 10.8 um.
-routing        ``rules/Lef58EolKeepOut/M5: 3584``, ``rules/Lef58EolKeepOut  The slice abstract's edge shapes
-               /M4: 352``, each between a top net and ``inst:u_sliceN`` at  had been written ungrown to clear
-               the slices' pin edges                                       six router markers (Last misses
+routing        ``rules/Lef58EolKeepOut/M5: 3584`` and ``.../M4: 352``,     The slice abstract's edge shapes
+               each between a top net and ``inst:u_sliceN`` at the         had been written ungrown to clear
+               slices' pin edges                                           six router markers (Last misses
                                                                            record). Sign-off's router check
                                                                            holds the top's wire ends to the
                                                                            slices' own wires beside each
@@ -136,9 +136,59 @@ sign-off router check markers          3,936               3,926               0
 flow router markers                    0                   0                   2
 =====================================  ==================  ==================  ==================
 
-With the denser mesh the worst VDD point moved to the spine's east end, 8.69 mV at (333.99, 143.91) um.
+With the denser mesh the trial's worst VDD point lay at the spine's east end, 8.69 mV at (333.99, 143.91)
+um. That trial did not count the slices' power: its slice had been rebuilt, and its GDS differed from the
+one that the slice's own run had judged in the time stamp of its header, so the top took no power from that
+run. The third whole run below counts it.
 A trial at the default factor also passed sign-off's routing check, but kept six flow markers. The two
 markers that the flow's router keeps at a growth factor of 1 are spacing markers between a top
 net and the abstract at the ``win_xi[7]`` pins of ``u_slice0`` and ``u_slice1``, which sign-off's router
 check does not mark. They stand in ``signoff/pending``, and the DRC of the merged GDS judges the real
 shapes there.
+
+Third whole run
+---------------
+
+The same command ran on the top of the main build of commit 55d374d, with the denser mesh and the abstract
+grown by a factor of 1, after the slice's fourth whole run. It took 34 minutes and ended ``SIGNOFF FAIL``
+with 28 checks passed and only IR failed::
+
+    PASS  slack        36 of 36 items passed, 904 s
+    PASS  routing      6 of 6 items passed, 1445 s
+    PASS  drc          3 of 3 items passed, 2024 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  ir           0 of 2 items passed, 1342 s
+            fail drop/VDD: 2.4954 % (at most 2.2), 17.5 mV at u_slice2 (85.698, 46.623)
+            fail drop/VSS: 2.5469 % (at most 2.2), 17.8 mV at u_slice3 (257.634, 44.307)
+    figures: synth_cells=80101 die_area_um2=84701 core_area_um2=55232 cell_area_um2=14063
+             wire_length_um=1.2562e+06 power_mw=291.18 setup_slack_ns=0.004995 hold_slack_ns=0.012718
+    SIGNOFF FAIL weq_top (not signed off): 28 passed; failed: ir; ...
+
+================================  ==================  ==================  ============================
+Item                              Second whole run    Third whole run     Worst point, third run
+================================  ==================  ==================  ============================
+setup, func SS                    +2.0 ps             +5.0 ps             u_slice1/grad_pg[584] to an
+                                                                          east half-sum register
+hold, func FF                     +13.0 ps            +12.7 ps            scan path in the west tap
+                                                                          accumulators
+worst slew, func SS               122.6 ps            92.1 ps             ring_clk leaf buffer input
+port skew, core_clk SS            8.1 ps              5.7 ps of 33.9      sample input registers
+IR drop VDD                       4.35%               2.50%               u_slice2 pins
+IR drop VSS                       4.40%               2.55%               u_slice3 pins
+sign-off router check markers     3,936               0                   -
+================================  ==================  ==================  ============================
+
+The mesh took the drop at the slices' pins from 30.5 mV to 17.5 mV, against 15.4 mV for the top's 2.2%, and
+with the slice's own 0.724% the rails reach 3.22% and 3.25% in ``scripts/ir_sum.py``, against 3%. The
+drop stands in ``signoff/pending``. The mesh is at the rules' widest strap, so the next steps are the M7
+straps that carry each slice's 84 mA from the mesh to its M6 pins (0.544 um every 10.8 um), and more bump
+sites over the slices.
+
+Flat timing of this build (``make flat-timing``) read +5.4 ps of setup at SS and +4.2 ps of hold at FF as
+the worst, both inside the slice, 38.8 ps of skew across the hierarchy at SS and 28.7 ps at FF, and symbol
+register latencies of 353.6 to 360.6 ps at SS. Between facing register groups it read at most 11.2 ps at
+FF, but 21.5 ps at SS between the spine and ``u_slice0`` and 21.3 ps for ``u_slice2``, against the 20 ps
+budget: the tree reaches the west slices' clock pins some 13 ps before the east ones. A trial with the
+tree's skew limit at 20 ps instead of 40 ps made it worse, 21.6 to 24.3 ps at all four slices, and was not
+kept. Both misses stand in ``signoff/pending``. ``make eco-room`` on this build counts one slice endpoint
+(hold -0.8 ps at FF with 10 ps of uncertainty) and no top pin over 100 ps.
