@@ -150,7 +150,8 @@ Third whole run
 ---------------
 
 The same command ran on the top of the main build of commit 55d374d, with the denser mesh and the abstract
-grown by a factor of 1, after the slice's fourth whole run. It took 34 minutes and ended ``SIGNOFF FAIL``
+grown by a factor of 1, after the slice's fourth whole run. A later ``make route`` from commit bf7c2fc gave
+the same GDS, DEF and netlist of both levels byte for byte. The run took 34 minutes and ended ``SIGNOFF FAIL``
 with 28 checks passed and only IR failed::
 
     PASS  slack        36 of 36 items passed, 904 s
