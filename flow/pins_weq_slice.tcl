@@ -35,9 +35,6 @@ for {set j 0} {$j < 4} {incr j} {
 
     set first {}
     set last {}
-    if {$j == 0} {
-        lappend first "scan_in\[$ring_chain\]" "scan_out\[$ring_chain\]"
-    }
     foreach output {0 1} {
         lappend first {*}[tap_pairs $output $j]
     }
@@ -53,7 +50,11 @@ for {set j 0} {$j < 4} {incr j} {
             incr centre
         }
     }
+    # The window may move a place or two off the file's centre where one
+    # side has fewer places than its taps and gradients need.
     set start [expr {$centre - [llength $window] / 2}]
+    set start [expr {min($start, [llength $slots] - [llength $window] - [llength $last])}]
+    set start [expr {max($start, [llength $first])}]
     set end [expr {$start + [llength $window]}]
     place_on_edge south $first [lrange $slots 0 [expr {$start - 1}]]
     place_on_edge south $window [lrange $slots $start [expr {$end - 1}]]
@@ -63,7 +64,9 @@ for {set j 0} {$j < 4} {incr j} {
 # Central strip, X polarization on its west side and Y on its east side
 set west [expr {2 * $band}]
 set east [expr {$west + $center_strip_width}]
-set strip {}
+# The ring chain's scan pins sit here too, because at 66% utilization the XI
+# band has exactly the places for its taps, gradients and window.
+set strip [list "scan_in\[$ring_chain\]"]
 for {set k 0} {$k < $core_chains} {incr k} {
     lappend strip "scan_in\[$k\]"
 }
@@ -79,6 +82,7 @@ foreach name {cs_y_cos cs_y_sin} {
 for {set k 0} {$k < $core_chains} {incr k} {
     lappend strip "scan_out\[$k\]"
 }
+lappend strip "scan_out\[$ring_chain\]"
 place_on_edge south $strip [edge_slots south $west $east $south_pin_layers $south_pin_spacing $keepouts]
 
 # Ring pins on the west edge, from the spine end upwards

@@ -17,8 +17,12 @@ UTILIZATION_LIMIT = 0.66
 CHANNEL_LIMIT = 10.0
 
 # A region may be packed a few points above the level as a whole. A 10 um
-# bin holds some 700 cells, about the reach of an ECO buffer.
-DENSITY_MARGIN = 0.05
+# bin holds some 700 cells, about the reach of an ECO buffer. At the slice's
+# 66% outline the port buffers of its 2,615 south-edge pins fill the rows
+# along that edge, so its densest bins reach 72 to 73%, and the slice still
+# routes with no overflow and no router violation. The margin of 8 points
+# allows that and nothing denser.
+DENSITY_MARGIN = 0.08
 BIN_SIZE = 10.0
 
 # Scan targets

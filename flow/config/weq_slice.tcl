@@ -5,14 +5,12 @@ set top_module weq_slice
 set macros {fakeregfile_32x46}
 set black_boxes {}
 
-# Floorplan. The outline is a 2:1 rectangle of whole rows and sites, set
-# from the first synthesis: (6,254 um2 of cells x 1.35 + 409 um2 of register
-# files) / 0.66 = 13,412 um2, or 163.6 x 81.8 um (303 rows of 3,030 sites).
-# The scan swap, taps and placement repair made 1.22 times the synthesized
-# area in the trial placement, and the rest leaves room for the clock tree,
-# hold buffers and the ECO.
-set core_rows 303
-set core_sites 3030
+# Floorplan. The outline is a 2:1 rectangle of whole rows and sites at the
+# partition utilization of 66%: the routed slice at RTL freeze held 8,393 um2
+# of cells, taps and register files, and 8,393 / 0.66 = 12,717 um2, so 295
+# rows of 2,950 sites give 159.3 x 79.65 um (12,688 um2).
+set core_rows 295
+set core_sites 2950
 set core_margin 0
 set target_utilization 0.66
 set signal_layers M2-M6
@@ -45,6 +43,7 @@ set stripe_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set stripe_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set stripe_m5_sram {width 0.312 spacing 0.096 pitch 1.08 offset 0.3}
 set supply_pin_layer M6
+set supply_pin_segment 10.8
 
 # Scan
 set core_chain_base 0
@@ -62,7 +61,7 @@ set scan_inverter INVx2_ASAP7_75t_L
 # Placement. Clocks and the static test controls get no port buffer.
 set port_buffer BUFx2_ASAP7_75t_L
 set unbuffered_ports {core_clk ring_clk scan_en test_mode}
-set place_density 0.62
+set place_density 0.68
 set setup_margin 0
 set report_paths 20
 
