@@ -186,6 +186,111 @@ dict for {inst pins} $macro_clock_pins {
     incr index
 }
 
+# Slice clock pins
+# The tree builder hung the west slices on their own leaf buffers near the
+# clock port and the east slices on one leaf at the far end of the spine, so
+# the west slices' registers were clocked some 13 ps before the east ones
+# and 21 ps before the spine registers that face them. The four pins are
+# therefore taken off their leaves and driven by one buffer at their centre,
+# from the lowest tree net that all four shared.
+proc tree_nets_above {net} {
+    set nets {}
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set net [input_net $driver]
+    }
+    return $nets
+}
+
+if {[info exists block_master]} {
+    set block_pins {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $block_master} {
+            lappend block_pins [$inst findITerm $block_clock_pin]
+        }
+    }
+    set chains [lmap iterm $block_pins {tree_nets_above [$iterm getNet]}]
+    set common ""
+    foreach net [lindex $chains 0] {
+        set shared 1
+        foreach chain $chains {
+            if {$net ni $chain} {
+                set shared 0
+            }
+        }
+        if {$shared} {
+            set common $net
+            break
+        }
+    }
+    if {$common eq ""} {
+        error "clock_tree: the slices' clock pins share no tree net"
+    }
+
+    # The branch adds two buffers below the shared net, so it may start a
+    # level or more higher up, where the clock arrives that much earlier.
+    set chain [lindex $chains 0]
+    set up [expr {min([lsearch $chain $common] + $block_clock_levels_up, [llength $chain] - 1)}]
+    set source [lindex $chain $up]
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $block_pins {
+        set net [$iterm getNet]
+        $iterm disconnect
+        lassign [centre_of [$iterm getBBox]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+
+        # A leaf that drove only slice pins goes.
+        if {$net ne $common && $net ne $source && [llength [$net getITerms]] == 1} {
+            set leaf [[lindex [$net getITerms] 0] getInst]
+            puts "clock_tree: leaf [$leaf getName] removed from the slice pins"
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $net
+        }
+        $iterm connect $source
+    }
+    set centre_x [expr {$sum_x / [llength $block_pins]}]
+    set centre_y [expr {$sum_y / [llength $block_pins]}]
+
+    # Two branch buffers on the spine's centre line, one under each column of
+    # slices, and one buffer at the centre that drives both, so the four
+    # wires match by symmetry. One buffer for all four pins made 234 ps edges.
+    set branch_inputs {}
+    foreach side {west east} {
+        set pins {}
+        set sum_x 0
+        foreach iterm $block_pins {
+            lassign [centre_of [$iterm getBBox]] x y
+            if {($side eq "west") == ($x < $centre_x)} {
+                lappend pins $iterm
+                set sum_x [expr {$sum_x + $x}]
+            }
+        }
+        set x [microns [expr {$sum_x / [llength $pins]}]]
+        insert_buffer -buffer_cell $block_clock_buffer -load_pins [lmap iterm $pins {pin_of $iterm}] \
+            -location [list $x [microns $centre_y]] -buffer_name clkbuf_slices_$side -net_name clknet_slices_$side
+        # The new buffer drives the pins; its name carries a number.
+        foreach driver [[[lindex $pins 0] getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                lappend branch_inputs [pin_of [[$driver getInst] findITerm A]]
+            }
+        }
+    }
+    insert_buffer -buffer_cell $block_clock_buffer -load_pins $branch_inputs \
+        -location [list [microns $centre_x] [microns $centre_y]] -buffer_name clkbuf_slices -net_name clknet_slices
+    puts [format "clock_tree: %d slice clock pins driven from %s through a centre buffer at (%.1f, %.1f) um" \
+        [llength $block_pins] [$source getName] [microns $centre_x] [microns $centre_y]]
+}
+
 # Early branch: repeaters from the clock port towards the registers, then
 # leaf buffers for groups of them by height
 if {[llength $early_clock_pins]} {

@@ -91,6 +91,9 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set clock_max_slew 60
 set leaf_clocked_macros {fakeram7_256x32}
+set block_clock_pin core_clk
+set block_clock_buffer BUFx12f_ASAP7_75t_L
+set block_clock_levels_up 1
 
 # The symbol output registers stay on the balanced tree. An early branch from
 # the clock port (early_clock_ports, with early_clock, early_clock_buffer,
