@@ -47,7 +47,7 @@ class Link:
     snr_db: float = 24.0
     rolloff: float = 0.2
     gain: float = 1.0
-    swap: bool = False
+    exchange: bool = False
 
 
 def shaped_levels(shaping):
@@ -147,8 +147,8 @@ def receive(rng, tx_x, tx_y, link):
     delta = link.retardance
     jones = np.array([[np.cos(theta) * np.exp(1j * delta), -np.sin(theta)],
                       [np.sin(theta), np.cos(theta) * np.exp(-1j * delta)]])
-    if link.swap:
-        jones = np.array([[0, -1], [1, 0]]) @ jones
+    if link.exchange:
+        jones = np.array([[0, 1], [1, 0]]) @ jones
 
     power = np.mean(np.abs(tx_x) ** 2) / 2
     sigma = np.sqrt(power / 10 ** (link.snr_db / 10))

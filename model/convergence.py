@@ -1,22 +1,29 @@
-"""Runs the acquisition case and an exchanged-polarization link, and writes runs/model_convergence.rst."""
+"""Runs the acquisition case, the polarization runs and the phase noise runs, and writes runs/model_convergence.rst."""
 
 import argparse
 import math
 import os
+from concurrent.futures import ProcessPoolExecutor
 
 import numpy as np
 
 from . import channel
-from .arith import MODE_CMA, MODE_DD, MODE_MMA, MODE_RDE
+from .arith import MODE_CMA, MODE_DD, MODE_MMA, MODE_RDE, decide
 from .gen_cases import ACQUISITION_CYCLES, acquisition
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BLOCK = 250
 MODE_NAMES = {MODE_CMA: "CMA", MODE_RDE: "RDE", MODE_MMA: "MMA", MODE_DD: "DD"}
 
+# DD part of every run, and the symbols per phase block within it
+DD_FIRST = 3000
+PHASE_BLOCK = 8
 
-def block_figures(session, tx_x, tx_y, first, last):
-    """MSE against the sent symbols, phase error per polarization, and MSE after exchanging X and Y."""
+# Wiener phase noise of 100 kHz combined linewidth at 5.9 GBd, in rad^2 per symbol
+LINEWIDTH_100K = 2 * math.pi * 100e3 / 5.9e9
+
+
+def collect(session, tx_x, tx_y, first, last):
     z_x, z_y, sent_x, sent_y, modes = [], [], [], [], set()
     for symbol_cycle, mode, result in session.outputs:
         if first <= symbol_cycle < last:
@@ -27,17 +34,60 @@ def block_figures(session, tx_x, tx_y, first, last):
                 z_y.append(result.z[k][2] + 1j * result.z[k][3])
                 sent_x.append(8 * tx_x[n])
                 sent_y.append(8 * tx_y[n])
-    z_x, z_y, sent_x, sent_y = map(np.array, (z_x, z_y, sent_x, sent_y))
+    return tuple(map(np.array, (z_x, z_y, sent_x, sent_y))), modes
+
+
+def aligned_mse(z, sent):
+    rotation = np.angle(np.mean(z * np.conj(sent)))
+    return np.mean(np.abs(z * np.exp(-1j * rotation) - sent) ** 2)
+
+
+def block_figures(session, tx_x, tx_y, first, last):
+    """MSE against the sent symbols, phase error per polarization, and MSE after exchanging X and Y."""
+    (z_x, z_y, sent_x, sent_y), modes = collect(session, tx_x, tx_y, first, last)
     mse = (np.mean(np.abs(z_x - sent_x) ** 2) + np.mean(np.abs(z_y - sent_y) ** 2)) / 2
     phase = [math.degrees(np.angle(np.mean(z * np.conj(s)))) for z, s in ((z_x, sent_x), (z_y, sent_y))]
-
-    def aligned(z, s):
-        rotation = np.angle(np.mean(z * np.conj(s)))
-        return np.mean(np.abs(z * np.exp(-1j * rotation) - s) ** 2)
-
-    exchanged = (aligned(z_x, sent_y) + aligned(z_y, sent_x)) / 2
+    exchanged = (aligned_mse(z_x, sent_y) + aligned_mse(z_y, sent_x)) / 2
     mode = "/".join(MODE_NAMES[m] for m in sorted(modes))
     return mode, mse, phase, exchanged
+
+
+def symbol_errors(z, sent):
+    wrong = (decide(np.round(z.real).astype(np.int64)) != sent.real) | (decide(np.round(z.imag).astype(np.int64)) != sent.imag)
+    return float(np.mean(wrong))
+
+
+def phase_track(z, sent):
+    """Unwrapped phase error of each block of PHASE_BLOCK symbols, in radians."""
+    count = len(z) // PHASE_BLOCK
+    blocks = (z[:count * PHASE_BLOCK] * np.conj(sent[:count * PHASE_BLOCK])).reshape(count, PHASE_BLOCK)
+    return np.unwrap(np.angle(blocks.sum(axis=1)))
+
+
+def slips(track):
+    turns = np.floor((track + math.pi) / (2 * math.pi))
+    return int(np.count_nonzero(np.diff(turns)))
+
+
+def dd_figures(session, tx_x, tx_y):
+    """Figures of the DD part: which port carries the sent X, MSE, symbol error rate, phase and slips."""
+    (z_x, z_y, sent_x, sent_y), _ = collect(session, tx_x, tx_y, DD_FIRST, ACQUISITION_CYCLES)
+    straight = (aligned_mse(z_x, sent_x) + aligned_mse(z_y, sent_y)) / 2
+    crossed = (aligned_mse(z_x, sent_y) + aligned_mse(z_y, sent_x)) / 2
+    if crossed < straight:
+        z_x, z_y = z_y, z_x
+    mse = (np.mean(np.abs(z_x - sent_x) ** 2) + np.mean(np.abs(z_y - sent_y) ** 2)) / 2
+    ser = (symbol_errors(z_x, sent_x) + symbol_errors(z_y, sent_y)) / 2
+    tracks = [phase_track(z_x, sent_x), phase_track(z_y, sent_y)]
+    return {
+        "port": "Y" if crossed < straight else "X",
+        "mse": mse,
+        "ser": ser,
+        "phase": [math.degrees(float(t.mean())) for t in tracks],
+        "rms": max(math.degrees(float(np.sqrt(np.mean(t ** 2)))) for t in tracks),
+        "slips": sum(slips(t) for t in tracks),
+        "freq": (session.model.freq[0], session.model.freq[1]),
+    }
 
 
 def table(session, tx_x, tx_y, cycles, with_exchange):
@@ -54,15 +104,49 @@ def table(session, tx_x, tx_y, cycles, with_exchange):
         if with_exchange:
             row.append("%.1f" % exchanged)
         rows.append(row)
+    return grid(header, rows)
+
+
+def grid(header, rows):
     widths = [max(len(header[c]), *(len(r[c]) for r in rows)) for c in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
     lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
     lines += ["  ".join(v.ljust(w) for v, w in zip(r, widths)).rstrip() for r in rows]
     lines.append(rule)
-    return "\n".join(lines), rows
+    return "\n".join(lines)
 
 
-def render(normal, exchanged, link, freq, swapped_freq):
+# runs of the record: name, link settings, pilot period
+POLARIZATION_RUNS = (
+    ("0 degrees", dict(rotation=0.0), 32),
+    ("30 degrees", dict(rotation=math.radians(30)), 32),
+    ("60 degrees", dict(rotation=math.radians(60)), 32),
+    ("90 degrees", dict(rotation=math.radians(90)), 32),
+    ("exchange", dict(rotation=0.0, exchange=True), 32),
+)
+PHASE_NOISE_RUNS = tuple(("100 kHz, P %d" % period, dict(linewidth=LINEWIDTH_100K), period) for period in (8, 16, 32, 64))
+REFERENCE_RUNS = (("reference, P 32", dict(), 32),)
+
+
+def simulate(run):
+    name, settings, period = run
+    link = channel.Link(**settings)
+    session, _, (tx_x, tx_y) = acquisition(link, period=period)
+    return name, dd_figures(session, tx_x, tx_y)
+
+
+def summary(results):
+    header = ["Run", "Sent X on", "MSE", "SER", "Phase X (deg)", "Phase Y (deg)", "RMS phase (deg)", "Slips",
+              "FREQ_X", "FREQ_Y"]
+    rows = []
+    for name, figures in results:
+        rows.append([name, figures["port"], "%.1f" % figures["mse"], "%.4f" % figures["ser"],
+                     "%+.1f" % figures["phase"][0], "%+.1f" % figures["phase"][1], "%.1f" % figures["rms"],
+                     "%d" % figures["slips"], "%d" % figures["freq"][0], "%d" % figures["freq"][1]])
+    return grid(header, rows)
+
+
+def render(normal, link, freq, polarization, phase_noise):
     r2_cma, r_mma = channel.recommended_radii(link.shaping)
     return f""".. Generated by python3 -m model.convergence, do not edit.
 
@@ -97,42 +181,72 @@ keeps lowering the error. The run does not reach the noise floor in 4,000 cycles
 can move by at most 1/16 of its least significant bit per cycle, and with the small errors of DD on this
 link it moves about a hundredth of that, so the loop's time constant is a few thousand cycles.
 
-Exchanged polarizations
------------------------
+Figures of the DD part
+----------------------
 
-The second run uses the same link and settings, but the link rotates the polarization by a further
-90 degrees, so that the receiver's X carries the sent Y and the reverse. The reset spikes pass the
-exchanged signals unchanged and every blind error sees the right modulus, so the equalizer stays exchanged.
-The pilots of one polarization are then compared with the data of the other, and the carrier recovery does
-not lock (FREQ_X reads {swapped_freq[0]} and FREQ_Y {swapped_freq[1]}), so the phase columns wander. The
-last column gives the MSE against the exchanged symbols after the best phase of each block is removed.
+The runs below use the same schedule, settings and seeds as the acquisition run and change one property of
+the link. The figures are taken over the DD part, input cycles {DD_FIRST} to {ACQUISITION_CYCLES - 1}.
+"Sent X on" names the symbol port whose output matches the sent X best after the best phase is removed.
+The MSE and the symbol error rate (SER, the share of symbols whose decision differs from the sent one,
+averaged over both polarizations) are taken against the sent symbols on that port. The phase error of each
+polarization is measured over blocks of {PHASE_BLOCK} symbols and unwrapped. The table gives its mean for
+each polarization and the larger of the two RMS values, and a slip is counted whenever it crosses an odd
+multiple of 180 degrees.
 
-{exchanged}
+Polarization state
+^^^^^^^^^^^^^^^^^^
 
-The present design neither detects nor corrects this case.
+The link is rotated by 0, 30, 60 and 90 degrees, with the acquisition link's retardance, or its two
+polarizations are exchanged without a rotation.
+
+{polarization}
+
+At 0 degrees both loops lock. At 90 degrees and with the plain exchange, the reset spikes pass the exchanged
+signals unchanged and every blind error sees the right modulus, so the equalizer stays exchanged: the sent X
+leaves on the Y port. The pilots of one polarization are then compared with the data of the other, and
+neither carrier loop locks, so the phase spreads over the whole circle. At 30 and 60 degrees the equalizer
+has not separated the polarizations within the run, because the adaptation moves a tap by at most 1/16 of
+its least significant bit per cycle and the shaped constellation gives CMA a weak separating error.
+
+Laser phase noise of 100 kHz
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The link carries Wiener phase noise of {LINEWIDTH_100K:.4g} rad^2 per symbol, which is a combined laser
+linewidth of 100 kHz at 5.9 GBd, with the frequency offset of {link.frequency:g} cycles per symbol, at the
+pilot periods 8, 16, 32 and 64. The reference run is the acquisition link, with {link.linewidth:g} rad^2 per
+symbol, at a period of 32.
+
+{phase_noise}
+
+At the present gains the loop corrects about 4% of a phase error per pilot at the pilot level of these
+runs, so it does not follow 100 kHz of linewidth. The phase error grows with the pilot period, and the DD
+decisions fail for several times as many symbols as in the reference run, whose own error rate is that of
+an equalizer still converging. No slip is seen, because the loop is too slow to be thrown by a single
+noisy pilot.
 """
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(ROOT, "runs", "model_convergence.rst"))
+    parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
     link = channel.Link()
     session, _, (tx_x, tx_y) = acquisition(link)
-    normal, _ = table(session, tx_x, tx_y, ACQUISITION_CYCLES, False)
+    normal = table(session, tx_x, tx_y, ACQUISITION_CYCLES, False)
     freq = (session.model.freq[0], session.model.freq[1])
 
-    swapped_link = channel.Link(swap=True)
-    swapped, _, (sx, sy) = acquisition(swapped_link)
-    exchanged, _ = table(swapped, sx, sy, ACQUISITION_CYCLES, True)
-    swapped_freq = (swapped.model.freq[0], swapped.model.freq[1])
+    with ProcessPoolExecutor(arguments.jobs) as pool:
+        polarization = list(pool.map(simulate, POLARIZATION_RUNS))
+        phase_noise = list(pool.map(simulate, PHASE_NOISE_RUNS + REFERENCE_RUNS))
 
-    text = render(normal, exchanged, link, freq, swapped_freq)
+    text = render(normal, link, freq, summary(polarization), summary(phase_noise))
     with open(arguments.out, "w") as handle:
         handle.write(text)
     print(normal)
-    print(exchanged)
+    print(summary(polarization))
+    print(summary(phase_noise))
 
 
 if __name__ == "__main__":

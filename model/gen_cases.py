@@ -33,9 +33,9 @@ ACQUISITION_CYCLES = 4000
 ACQUISITION_SCHEDULE = ((0, MODE_CMA), (1500, MODE_MMA), (2500, MODE_DD))
 
 
-def acquisition(link=None, seed=11, taps=9):
+def acquisition(link=None, seed=11, taps=9, period=32):
     link = link or channel.Link()
-    frames = pilot_frames(seed + 1, 32, 1024, 3)
+    frames = pilot_frames(seed + 1, period, 1024, 3)
     cycles, sof, tx_x, tx_y = link_block(seed, ACQUISITION_CYCLES, link, frames)
     session = Session(taps=taps)
     recommended_setup(session, link, frames, mode=MODE_CMA, mu=0)
