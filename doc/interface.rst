@@ -26,7 +26,8 @@ smp_yi, smp_yq                                    in the low bits
 sym_valid           out    1           core_clk   the output cycle holds four symbols
 sym_sof             out    1           core_clk   symbol 0 of a frame sits in slice 0 of this cycle
 sym_xi, sym_xq,     out    32 each     core_clk   soft symbol z of slice k at [k*8 +: 8], slice k carrying
-sym_yi, sym_yq                                    symbol 4n + k; held while sym_valid = 0
+sym_yi, sym_yq                                    symbol 4n + k; held while sym_valid = 0; the X and Y lanes
+                                                  exchanged while STATUS bit 1 is set
 ring_in_valid       in     1           ring_clk   a ring frame arrives
 ring_in_data        in     48          ring_clk   ring frame
 ring_out_valid      out    1           ring_clk   a ring frame leaves
@@ -148,14 +149,16 @@ Address            Name        Access  Reset        Fields
 0x100 to 0x1FF     PILOT_Y     rw      kept         Y pilot memory word, likewise
 0x200 + b          TAP         rw      spike        write: data[7:0] = tap b, sets A = tap << 19;
                                                     read: {4'b0, A[26:7], tap[7:0]}
-0x300              CTRL        rw      0x104        [1:0] mode (0 CMA, 1 RDE, 2 MMA, 3 DD), [2] adapt enable,
-                                                    [6:4] MU, [8] CR enable
+0x300              CTRL        rw      0x304        [1:0] mode (0 CMA, 1 RDE, 2 MMA, 3 DD), [2] adapt enable,
+                                                    [6:4] MU, [8] CR enable, [9] exchange detection enable
 0x301              PILOT       rw      32           [6:0] pilot period P, a write outside 8 to 64 is clamped
                                                     to that range
-0x302              CRGAIN      rw      0x0B00       [3:0] KP, [11:8] KI
-0x303              STATUS      ro      0            [31:16] pilots seen mod 2^16, [0] frame seen
-0x304              FREQ_X      ro      0            F of X, sign-extended to 32 bits
-0x305              FREQ_Y      ro      0            F of Y, sign-extended to 32 bits
+0x302              CRGAIN      rw      0x0A01       [3:0] KP, [11:8] KI, the shifts of pe << 16 for the
+                                                    correction and the frequency step
+0x303              STATUS      ro      0            [31:16] pilots seen mod 2^16, [1] polarizations exchanged,
+                                                    [0] frame seen
+0x304              FREQ_X      ro      0            F of the X lane's loop, sign-extended to 32 bits
+0x305              FREQ_Y      ro      0            F of the Y lane's loop, sign-extended to 32 bits
 other              none        none                 write ignored (acked), read returns 0
 =================  ==========  ======  ===========  =======================================================
 
@@ -167,6 +170,14 @@ the four main taps h(i,i,``MAIN``) and 0 for every other tap. Tap addresses at b
 STATUS counts each pilot position (at most one per window slot, for both polarizations together) after the
 first frame start, whether or not CR enable is set. Frame seen is set by the first valid window slot that
 carries sof after a core reset.
+
+STATUS bit 1 is the exchange state that the carrier recovery's exchange detector keeps (Watrous-EQ
+specification, Exchanged polarizations). It is 0 after a core reset, and the detector toggles it when the
+pilots show the X and Y lanes of the equalizer exchanged. While it is 1, the symbol bus exchanges the lanes,
+so ``sym_x*`` still carries the sent X, but the taps, accumulators and FREQ registers are read as the
+equalizer holds them: the taps of outputs 0 and 1 and FREQ_X belong to the lane that carries the sent Y.
+With CTRL bit 9 at 0 (or CR enable at 0) the detector stops and the bit keeps its value until the next core
+reset, so a host can freeze the decision once the link is up. The bit is never written by the host.
 
 Slice register map (hop 1 to 4)
 -------------------------------

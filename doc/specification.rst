@@ -54,7 +54,7 @@ Back-rotated error e_y      6
 Partial gradient pg         8       [-62, 64]
 Phase                       28      unsigned, a full turn is 2^28
 Frequency F                 28      signed, phase units per symbol, positive when the received phase advances
-Phase detector output pe    13
+Phase detector output pe    13      within +-2040
 ==========================  ======  ================================================================
 
 The equalizer has a gain of two from the input levels to the z levels. With the main tap at 64 and a clean
@@ -244,16 +244,19 @@ Pilot period P         Pilots in the first slots      Slice of each
 32                     slots 0, 8, 16, 24             0, 0, 0, 0
 =====================  ============================  ==========================
 
-Phase detector. For a pilot symbol in window slot m, the phase detector of each polarization forms
-pe = zQ * pI - zI * pQ from the z of the slice that carries it and the stored pilot (pI, pQ). z is in the
-slice's register in cycle m + 6, in the top's register in cycle m + 7, and pe is in its register in cycle
-m + 8. For a residual phase error theta, pe is about 8 (pI^2 + pQ^2) sin(theta).
+Phase detector. There is one carrier loop for each output lane of the equalizer, the X lane (outputs 0 and 1)
+and the Y lane (outputs 2 and 3). For a pilot symbol in window slot m, the phase detector of each lane forms
+pe = zQ * pI - zI * pQ from the lane's z in the slice that carries the pilot and the lane's pilot (pI, pQ).
+The X lane's pilot is the stored X pilot and the Y lane's the stored Y pilot, or the reverse while the
+exchange state E of the next section is 1, as E stands in cycle m + 6. z is in the slice's register in cycle
+m + 6, in the top's register in cycle m + 7, and pe is in its register in cycle m + 8. For a residual phase
+error theta, pe is about 8 (pI^2 + pQ^2) sin(theta).
 
 Loop filter. Each polarization has a frequency F, a phase base PB and a one-shot correction C, all reset to 0.
 At the clock edge that ends cycle u:
 
-* if a pe is in the pe register during cycle u, F <= F + ((pe <<< 12) >>> KI) (28 bits, wrapping) and
-  C <= (pe <<< 12) >>> KP, else C <= 0;
+* if a pe is in the pe register during cycle u, F <= F + ((pe <<< 16) >>> KI) (28 bits, wrapping) and
+  C <= (pe <<< 16) >>> KP, else C <= 0;
 * PB <= PB + (v(u-1) ? 4 * F : 0) + C, wrapping in 28 bits, with F and C as held during cycle u;
 * phi_k <= PB + k * F for k = 0 to 3, with PB and F as held during cycle u.
 
@@ -267,17 +270,93 @@ cos = round(255 * cos(2 pi idx / 256)) and sin = round(255 * sin(2 pi idx / 256)
 The phases reach the slices' phase registers for slot c in cycle c + 4 through the top's broadcast stages.
 Mode and adapt enable travel with the phase, so all four slices change mode on the same slot.
 
-Loop gains. One phase unit is 2 pi / 2^28 rad. With pilots of level +-5 (pI^2 + pQ^2 = 50) the proportional path
-corrects about 0.038 / 2^KP of a phase error per pilot, and the integral path adds about 1.23 / 2^KI of it
-per 32-symbol pilot interval. KP = 0 and KI = 11 give a damping of about 0.8, and the model locks within
-about 500 cycles from a 30 degree error (the Model convergence record).
+Loop gains. One phase unit is 2 pi / 2^28 rad. Since |pe| is at most 2040, pe <<< 16 stays within the signed
+28-bit phase word, and 16 is the largest shift that does. With pilots of level +-5 (pI^2 + pQ^2 = 50) the
+proportional path corrects about 0.61 / 2^KP of a phase error per pilot, and the integral path adds about
+0.61 P / 2^KI of it per pilot interval of P symbols.
+
+The loop is set to follow 100 kHz of combined laser linewidth at 5.9 GBd, which is Wiener phase noise of
+1.065e-4 rad^2 per symbol, together with a residual frequency offset of 1e-5 cycles per symbol (59 kHz).
+A pilot reaches the phase of slot m + 9, 36 symbols later, and the phase keeps drifting over that delay,
+so the proportional gain must fall as the pilots come closer together. The table gives the settings per
+pilot period. The reset value of CRGAIN holds the setting for periods 32 to 63, the reset period.
+
+===============  ====  ====  =====================  ==========================
+Pilot period P   KP    KI    Correction per pilot   Integral per interval
+===============  ====  ====  =====================  ==========================
+8 to 15          2     10    0.15                   0.0048 P / 8
+16 to 31         2     11    0.15                   0.0024 P / 8
+32 to 63         1     10    0.31                   0.0048 P / 8
+64               0     9     0.61                   0.0096 P / 8
+===============  ====  ====  =====================  ==========================
+
+The Model convergence record runs 100 kHz at P = 8, 16, 32 and 64 from the reset spikes through CMA, MMA and
+DD with these settings and shows no cycle slip. The phase error over 8-symbol blocks stays at about 5 degrees
+RMS at every period, against 2 to 4 degrees on the acquisition link with its own small phase noise, and the
+DD error stays above that link's. About 4 degrees of it is the drift of the phase over the loop's delay,
+which no gain setting removes. The gains scale with the pilot power, so
+a host that uses pilots of level +-7 (twice the power) sets KP and KI one higher than the table.
+
+Exchanged polarizations
+-----------------------
+
+Blind acquisition can converge with X and Y exchanged. A 90 degree polarization rotation passes the reset
+spikes unchanged, and the CMA, RDE and MMA errors, which see only the modulus, accept it. The pilots of one
+polarization then meet the data of the other, and neither loop could lock. The carrier recovery therefore
+watches the pilots and keeps an exchange state E. While E = 1, the X lane's loop uses the Y pilots and the
+Y lane's loop the X pilots, so both loops lock on the lanes as the equalizer holds them, and the symbol
+output registers exchange the lanes, so that ``sym_x*`` carries the sent X again. The slices' derotation and
+DD errors stay consistent, because each lane is still derotated by its own loop.
+
+Detector. For each pilot that it takes, the detector forms four products of a lane's z with a conjugated
+pilot, each as (re, im) = (zI pI + zQ pQ, zQ pI - zI pQ) in 13 bits. With a the X lane's pilot and b the Y
+lane's, as the phase detector uses them, they are q0 = zX a*, q1 = zX b*, q2 = zY b* and q3 = zY a*. The
+detector sums each product over a window of 16 pilots (17 bits, which cannot overflow). At the end of the
+window it takes the magnitude of each sum as mag(v) = max(|re|, |im|) + (min(|re|, |im|) >>> 1), and
+
+    own = mag(S0) + mag(S2),   other = mag(S1) + mag(S3)
+
+The window counts as exchanged when other > own + (own >>> 1). Three exchanged windows in a row toggle E, and
+a window that is not exchanged starts the count again. The sums are coherent over a window, so a phase
+error common to the window does not matter, and 16 pilots span at most 1,024 symbols, over which 100 kHz of
+linewidth moves the phase by about 0.3 rad RMS. With the lanes in place, the other pilots add up with random
+signs to about a third of own, and with the lanes exchanged the ratio is about the inverse. For example,
+in the acquisition run, and with 100 kHz of linewidth, the ratio other / own stays between 0.26 and 0.35,
+and with the link rotated by 90 degrees it is about 3 until E toggles.
+
+Timing. For the last pilot of a window in slot m, E toggles at the clock edge that ends cycle m + 12. A
+pilot in slot m' takes E from cycle m' + 6, its products are registered at the end of m' + 7 and added at
+the end of m' + 8. The edge that toggles E also clears the sums and the pilot count, and drops every pilot
+that is in the detector at that edge (slots m + 4 to m + 6), since those took the pilots before the toggle.
+The next window starts with the first pilot from slot m + 7 on. The symbols of slot c leave exchanged when E
+is 1 in cycle c + 6, the cycle in which the symbol registers take them.
+
+Control. The detector runs while both CR enable and exchange detection are set in CTRL. While either is 0,
+its sums, pilot count and window count are held at 0 and E keeps its value, so a host can freeze a decision
+by turning detection off. A core reset sets E to 0. STATUS bit 1 reads E.
+
+What the host sees while E = 1. The symbol bus carries the sent X on ``sym_x*`` and the sent Y on
+``sym_y*``. Everything else stays as the equalizer holds it: the taps of outputs 0 and 1 (XI and XQ) form
+the sent Y, those of outputs 2 and 3 the sent X, FREQ_X reads the loop on the X lane, which follows the
+sent Y, and FREQ_Y the reverse. The pilot memories are never exchanged.
+
+Choices and limits. Swapping the tap rows instead would leave nothing exchanged for the host to see, but it
+needs a multiplexer on all 144 accumulators, taps and mirrors, in the accumulator's recurrence, which is the
+tightest stage of the top. The correction here costs the two pilot multiplexers, a lane swap of the pilot
+slice's z before the detectors, and a multiplexer in front of each of the 128 symbol registers. The
+detector judges only which lane holds more of which polarization. It does not remove a partial rotation,
+which is the equalizer's work, and near 45 degrees either decision is right. A lane whose constellation is
+mirrored (I and Q of one polarization exchanged) is not detected. With pilots every 16 symbols the three
+windows take 192 valid input cycles, and in the model the exchange is declared about 200 input cycles
+after reset.
 
 Symbol output
 -------------
 
 Every valid window slot gives ``sym_valid`` = 1, ``sym_sof`` = the slot's sof flag, ``sym_xi[k*8 +: 8]`` = zXI
-of slice k, and likewise ``sym_xq``, ``sym_yi`` and ``sym_yq``. Invalid slots give ``sym_valid`` = 0, with
-the data held. The latency from the sample bus to the symbol bus is fixed, so gaps in ``smp_valid`` appear
+of slice k, and likewise ``sym_xq``, ``sym_yi`` and ``sym_yq``. While the exchange state is 1 (see Exchanged
+polarizations), ``sym_xi`` and ``sym_xq`` carry zYI and zYQ, and ``sym_yi`` and ``sym_yq`` carry zXI and zXQ.
+Invalid slots give ``sym_valid`` = 0, with the data held. The latency from the sample bus to the symbol bus is fixed, so gaps in ``smp_valid`` appear
 as the same gaps in ``sym_valid``. A window needs the input cycle after its aligned cycle, so the symbols of
 the last valid input cycle leave only when the next valid input arrives.
 
@@ -294,9 +373,9 @@ The registers that matter for adaptation have these reset values.
 =============  ============  ===================================================
 Register       Reset value   Setting
 =============  ============  ===================================================
-CTRL           0x104         CMA, adapt on, MU 0, carrier recovery on
+CTRL           0x304         CMA, adapt on, MU 0, carrier recovery on, exchange detection on
 PILOT          32            pilot period
-CRGAIN         0x0B00        KP 0, KI 11
+CRGAIN         0x0A01        KP 1, KI 10
 R2_CMA         3015          CMA radius of the PS-64QAM link
 R_MMA          2053          MMA radius of the PS-64QAM link
 ERR_SHIFT      0x0ABB        shifts 11 (CMA), 11 (RDE), 10 (MMA), 0 (DD)
@@ -320,8 +399,8 @@ The core leaves reset 67 core cycles after ``core_rst_n`` rises (or after a shor
 ring stops leave reset 7 ring cycles after ``ring_rst_n`` rises.
 
 Core reset alone. Every core register returns to its reset value: CTRL, PILOT and CRGAIN at the top,
-R2_CMA, R_MMA and ERR_SHIFT in each slice, the accumulators to the reset spikes, F, PB and C to 0, the
-history to zero, and the frame, pilot and symbol counters to 0. The pilot memories keep their contents.
+R2_CMA, R_MMA and ERR_SHIFT in each slice, the accumulators to the reset spikes, F, PB, C and the exchange
+state to 0, the history to zero, and the frame, pilot and symbol counters to 0. The pilot memories keep their contents.
 Pipeline contents are lost, pending tap updates and pilot corrections are dropped, and the first window
 after the reset is invalid. While the core reset is active, ``smp_valid`` is ignored, ``sym_valid`` is 0 and
 every ring access to a core register is refused. The ring keeps running. A transfer that a stop held for the
@@ -574,7 +653,15 @@ reset_restart       the default configuration from reset, restarted in the first
 resets              each reset alone in mid-traffic, with a ring access in the first cycle after it ends
 ring collisions     tap write against update, pilot write against pilot read, back-to-back accesses to
                     one stop, hop addressing of each slice with the other three unchanged
+rotation0,          acquisition from the reset spikes with the link rotated by 0, 30, 60 and 90 degrees,
+rotation30,         and with X and Y exchanged, through CMA, MMA and DD with pilots every 16 symbols:
+rotation60,         no exchange declared at 0 and 30 degrees, an exchange declared at 60 and 90
+rotation90,         degrees and for the exchange, with STATUS bit 1 read back at the end
+exchange
+linewidth           acquisition with 100 kHz of laser linewidth at the reset carrier gains
 ==================  ===============================================================================
+
+The cases of the last two rows are written by the model, and the testbench has no runs for them yet.
 
 Not checked by the model: the ring's frame timing, the handshake, refusals and resets other than a whole core
 reset. The interface document gives these outcomes, and the testbench checks them.
@@ -626,15 +713,22 @@ review finding or a failing test, named in its commit message.
 Open points
 -----------
 
-Blind acquisition can converge with X and Y exchanged. A 90 degree polarization rotation passes the reset
-spikes unchanged, and the CMA, RDE and MMA errors, which see only the modulus, accept it. The pilots of one
-polarization then meet the data of the other and the carrier recovery does not lock, which the pilots could
-detect. The present design neither detects nor corrects it. The Model convergence record shows the case.
+Exchanged polarizations (closed). Blind acquisition could converge with X and Y exchanged, and then neither
+carrier loop locked. The carrier recovery now detects the exchange from the pilots and corrects it by
+exchanging the loops' pilots and the symbol output lanes (Exchanged polarizations). The Model convergence
+record shows the 90 degree and exchanged links locked with the sent X on ``sym_x*``, and no exchange
+declared at 0 degrees, and the cases rotation0 to rotation90 and exchange hold the same runs.
 
 The adaptation is slow. With MU = 0 a tap moves by at most 1/16 of its LSB per cycle, and the model's DD
 mode on a mild link has a time constant of a few thousand cycles, so a polarization rotation of 7 degrees is
 not fully removed within 4,000 cycles.
 
-The carrier loop's bandwidth is limited by the fixed 12-bit shift of pe. Even with KP = 0 the proportional
-path corrects about 4% of the phase error per pilot at a period of 32, which follows a few kilohertz of laser
-linewidth at 5.9 GBd and not 100 kHz.
+Carrier loop bandwidth (closed). The fixed 12-bit shift of pe limited the loop to a few kilohertz of
+laser linewidth. The shift is now 16, the largest that the phase word holds, and the gain settings of the
+Loop gains table follow 100 kHz at pilot periods 8 to 64, with the setting for period 32 as the reset value.
+The Model convergence record shows the runs, and the linewidth case holds one at the reset gains.
+
+The adaptation limits the exchange detector's reach. At 30 and 60 degrees of rotation the equalizer
+separates the polarizations only over many thousands of cycles, so these links do not reach the DD error
+of an unrotated one within the model's runs. The detector then only decides which lane carries more of
+each polarization.

@@ -16,6 +16,7 @@ PHASE_BITS = 28
 PHASE_MASK = (1 << PHASE_BITS) - 1
 TAP_SHIFT = 19
 FIR_SHIFT = 5
+PE_SHIFT = 16
 
 # 64QAM rings for the radius-directed error
 RDE_RADII = (128, 640, 1152, 1664, 2176, 3200, 3712, 4736, 6272)

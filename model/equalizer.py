@@ -31,10 +31,10 @@ ADDR_R_MMA = 0x001
 ADDR_ERR_SHIFT = 0x002
 ADDR_SYM_COUNT = 0x003
 
-CTRL_RESET = 0x104
-CTRL_MASK = 0x177
+CTRL_RESET = 0x304
+CTRL_MASK = 0x377
 PILOT_RESET = 32
-CRGAIN_RESET = 0x0B00
+CRGAIN_RESET = 0x0A01
 CRGAIN_MASK = 0x0F0F
 R2_CMA_RESET = 3015
 R_MMA_RESET = 2053
@@ -44,9 +44,18 @@ ERR_SHIFT_RESET = 0x0ABB
 PE_DELAY = 8
 IDLE_DRAIN = 40
 
+# exchange detector: pilot registers, products and window sums load at the ends of m + 6, m + 7 and
+# m + 8 for a pilot in slot m, and a decision at the end of a window toggles the exchange at the end of
+# m + 12
+PILOT_EDGE = 6
+SUM_EDGE = 8
+DECISION_EDGE = 12
+DETECT_PILOTS = 16
+DETECT_WINDOWS = 3
 
-def ctrl_word(mode, adapt, mu, cr_enable):
-    return (mode & 3) | (int(adapt) << 2) | ((mu & 7) << 4) | (int(cr_enable) << 8)
+
+def ctrl_word(mode, adapt, mu, cr_enable, detect=1):
+    return (mode & 3) | (int(adapt) << 2) | ((mu & 7) << 4) | (int(cr_enable) << 8) | (int(detect) << 9)
 
 
 def err_shift_word(cma, rde, mma, dd):
@@ -57,10 +66,101 @@ def crgain_word(kp, ki):
     return (kp & 15) | ((ki & 15) << 8)
 
 
+# carrier loop gains (KP, KI) for 100 kHz of linewidth, by the shortest pilot period they serve
+CARRIER_GAINS = ((8, (2, 10)), (16, (2, 11)), (32, (1, 10)), (64, (0, 9)))
+
+
+def carrier_gains(period):
+    gains = CARRIER_GAINS[0][1]
+    for shortest, setting in CARRIER_GAINS:
+        if period >= shortest:
+            gains = setting
+    return gains
+
+
 @dataclass
 class Symbols:
     sof: int
     z: np.ndarray
+
+
+def magnitude(re, im):
+    larger = max(abs(re), abs(im))
+    smaller = min(abs(re), abs(im))
+    return larger + (smaller >> 1)
+
+
+def pilot_product(z_i, z_q, pilot_i, pilot_q):
+    """z times the conjugate of the pilot, as (real, imaginary)."""
+    return z_i * pilot_i + z_q * pilot_q, z_q * pilot_i - z_i * pilot_q
+
+
+class ExchangeDetector:
+    """Pilot correlation of each output lane with its own and the other polarization's pilots.
+
+    Pilots are taken in slot order, each as soon as its slot's z is known, and the toggle edges that earlier
+    windows scheduled decide which pilots the pipeline drops."""
+
+    def __init__(self, pilots=DETECT_PILOTS, windows=DETECT_WINDOWS):
+        self.pilots = pilots
+        self.windows = windows
+        self.toggles = []
+        self.sums = [(0, 0)] * 4
+        self.count = 0
+        self.exchange_windows = 0
+        self.cleared_to = -1
+        self.log = None
+
+    def exchanged_at(self, cycle):
+        """Exchange state during a cycle; a toggle at the end of cycle e holds from e + 1."""
+        return sum(1 for edge in self.toggles if edge < cycle) & 1
+
+    def clear(self):
+        self.sums = [(0, 0)] * 4
+        self.count = 0
+
+    def pilot(self, slot, z, pilot_x, pilot_y, enabled):
+        """Take the pilot of a slot; returns the pilots that the X and Y lanes' loops use."""
+        exchanged = self.exchanged_at(slot + PILOT_EDGE)
+        pilot_a, pilot_b = (pilot_y, pilot_x) if exchanged else (pilot_x, pilot_y)
+
+        # a toggle clears the window and drops the pilots in the pipeline
+        dropped = False
+        for edge in self.toggles:
+            if self.cleared_to < edge <= slot + SUM_EDGE:
+                self.clear()
+                self.cleared_to = edge
+                if edge >= slot + PILOT_EDGE:
+                    dropped = True
+        if not enabled:
+            self.clear()
+            self.exchange_windows = 0
+            return pilot_a, pilot_b
+        if dropped:
+            return pilot_a, pilot_b
+
+        products = [
+            pilot_product(z[0], z[1], *pilot_a),
+            pilot_product(z[0], z[1], *pilot_b),
+            pilot_product(z[2], z[3], *pilot_b),
+            pilot_product(z[2], z[3], *pilot_a),
+        ]
+        self.sums = [(a + c, b + d) for (a, b), (c, d) in zip(self.sums, products)]
+        self.count += 1
+        if self.count == self.pilots:
+            own = magnitude(*self.sums[0]) + magnitude(*self.sums[2])
+            other = magnitude(*self.sums[1]) + magnitude(*self.sums[3])
+            if self.log is not None:
+                self.log.append((slot, own, other))
+            self.clear()
+            if other > own + (own >> 1):
+                self.exchange_windows += 1
+            else:
+                self.exchange_windows = 0
+            if self.exchange_windows == self.windows:
+                self.exchange_windows = 0
+                self.toggles.append(slot + DECISION_EDGE)
+        return pilot_a, pilot_b
 
 
 class Equalizer:
@@ -100,6 +200,7 @@ class Equalizer:
         self.base = [0, 0]
         self.correction = [0, 0]
         self.previous_valid = False
+        self.detector = ExchangeDetector()
         self.frame_seen = False
         self.slot_in_frame = 0
         self.pilot_count = 0
@@ -122,6 +223,13 @@ class Equalizer:
     @property
     def cr_enable(self):
         return (self.ctrl >> 8) & 1
+
+    @property
+    def detect_enable(self):
+        return (self.ctrl >> 9) & 1
+
+    def exchanged(self):
+        return self.detector.exchanged_at(self.cycle)
 
     def tap_array(self):
         return arith.tap_value(self.accumulator)
@@ -203,16 +311,24 @@ class Equalizer:
             merged = arith.partial_gradient(ey, x4).sum(axis=0)
             self.pending_updates[cycle] = merged
 
-        # phase detector input for the carrier loop
+        # phase detector and exchange detector inputs
         for k in range(SLICES):
             if pilots[k] is not None:
                 word = pilots[k] >> 2
                 lane = pilots[k] & 3
-                pe = []
-                for p in range(2):
-                    pilot_i, pilot_q = arith.pilot_lane(self.pilot_memory[p][word], lane)
-                    pe.append(arith.phase_error(int(z[k, 2 * p]), int(z[k, 2 * p + 1]), pilot_i, pilot_q))
-                self.pending_pe[cycle + PE_DELAY] = pe
+                pilot_x = arith.pilot_lane(self.pilot_memory[0][word], lane)
+                pilot_y = arith.pilot_lane(self.pilot_memory[1][word], lane)
+                lanes = [int(v) for v in z[k]]
+                enabled = self.cr_enable and self.detect_enable
+                pilot_a, pilot_b = self.detector.pilot(cycle, lanes, pilot_x, pilot_y, enabled)
+                self.pending_pe[cycle + PE_DELAY] = [
+                    arith.phase_error(lanes[0], lanes[1], *pilot_a),
+                    arith.phase_error(lanes[2], lanes[3], *pilot_b),
+                ]
+
+        # the symbol output registers exchange the lanes
+        if self.detector.exchanged_at(cycle + 6):
+            z = z[:, [2, 3, 0, 1]]
 
         for k in range(SLICES):
             self.sym_count[k] = (self.sym_count[k] + 1) & 0xFFFFFFFF
@@ -239,7 +355,7 @@ class Equalizer:
             step = 4 * self.freq[p] if self.previous_valid else 0
             base = (self.base[p] + step + self.correction[p]) & arith.PHASE_MASK
             if pe is not None:
-                scaled = pe[p] << 12
+                scaled = pe[p] << arith.PE_SHIFT
                 freq = arith.wrap_signed(self.freq[p] + (scaled >> ki), arith.PHASE_BITS)
                 correction = scaled >> kp
             else:
@@ -283,6 +399,9 @@ class Equalizer:
                 self.accumulator.reshape(-1)[b] = value << arith.TAP_SHIFT
         elif address == ADDR_CTRL:
             self.ctrl = data & CTRL_MASK
+            if not (self.cr_enable and self.detect_enable):
+                self.detector.clear()
+                self.detector.exchange_windows = 0
         elif address == ADDR_PILOT:
             self.period = min(max(data & 0x7F, 8), 64)
         elif address == ADDR_CRGAIN:
@@ -307,7 +426,7 @@ class Equalizer:
         if address == ADDR_CRGAIN:
             return self.crgain
         if address == ADDR_STATUS:
-            return (self.pilot_count << 16) | int(self.frame_seen)
+            return (self.pilot_count << 16) | (self.exchanged() << 1) | int(self.frame_seen)
         if address == ADDR_FREQ_X:
             return self.freq[0]
         if address == ADDR_FREQ_Y:

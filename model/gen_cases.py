@@ -1,6 +1,7 @@
 """Writes the testbench cases into tests/cases from fixed seeds."""
 
 import argparse
+import math
 import os
 
 import numpy as np
@@ -33,19 +34,30 @@ ACQUISITION_CYCLES = 4000
 ACQUISITION_SCHEDULE = ((0, MODE_CMA), (1500, MODE_MMA), (2500, MODE_DD))
 
 
-def acquisition(link=None, seed=11, taps=9, period=32):
+# The earlier carrier recovery shifted pe by 12 with KP 0 and KI 11 and had no exchange detector. KP 4 and
+# KI 15 give exactly its gains, so earlier=True runs it for the model's convergence record.
+EARLIER_GAINS = (4, 15)
+
+
+def acquisition(link=None, seed=11, taps=9, period=32, earlier=False):
     link = link or channel.Link()
     frames = pilot_frames(seed + 1, period, 1024, 3)
     cycles, sof, tx_x, tx_y = link_block(seed, ACQUISITION_CYCLES, link, frames)
     session = Session(taps=taps)
     recommended_setup(session, link, frames, mode=MODE_CMA, mu=0)
+    detect = 1
+    if earlier:
+        detect = 0
+        session.write(0, eqm.ADDR_CRGAIN, eqm.crgain_word(*EARLIER_GAINS))
+        session.write_ctrl(MODE_CMA, 1, 0, 1, detect)
     for number, (start, mode) in enumerate(ACQUISITION_SCHEDULE):
         if start:
-            session.write_ctrl(mode, 1, 0, 1)
+            session.write_ctrl(mode, 1, 0, 1, detect)
         stop = ACQUISITION_SCHEDULE[number + 1][0] if number + 1 < len(ACQUISITION_SCHEDULE) else ACQUISITION_CYCLES
         session.run(cycles, sof, start, stop)
+    kp, ki = eqm.carrier_gains(period)
     text = ("Acquisition from the reset spikes: CMA, then MMA from input cycle 1500 and DD from 2500,\n"
-            "step shift 0, pilots every 32 symbols in 1024-symbol frames, carrier gains KP 0 and KI 11.")
+            "step shift 0, pilots every 32 symbols in 1024-symbol frames, carrier gains KP %d and KI %d." % (kp, ki))
     return session, text, (tx_x, tx_y)
 
 
@@ -63,7 +75,7 @@ def case_workload():
     for b, value in enumerate(converged):
         if value != reset_taps[b]:
             session.write(0, eqm.ADDR_TAP + b, value & 0xFF)
-    recommended_setup(session, link, frames, mode=MODE_DD, mu=1, ki=10)
+    recommended_setup(session, link, frames, mode=MODE_DD, mu=1)
     session.run(cycles, sof, 0, len(cycles))
     text = ("Sustained workload, a valid input every cycle, DD with step shift 1 from taps converged on the same\n"
             "link and written through the ring. A carrier offset of 2e-4 cycles per symbol turns the phase 3.2\n"
@@ -234,6 +246,88 @@ def case_tap_sweep_down():
     return session, text
 
 
+# Polarization states from the reset spikes. Pilots every 16 symbols in 256-symbol frames keep the detector's
+# windows short (64 input cycles) and the pilot memory writes few.
+POLARIZATION_CYCLES = 800
+POLARIZATION_SCHEDULE = ((0, MODE_CMA), (300, MODE_MMA), (500, MODE_DD))
+
+
+def polarization_case(settings, seed):
+    link = channel.Link(**settings)
+    frames = pilot_frames(seed + 1, 16, 256, 3)
+    cycles, sof, _, _ = link_block(seed, POLARIZATION_CYCLES, link, frames)
+    session = Session()
+    recommended_setup(session, link, frames, mode=MODE_CMA, mu=0)
+    schedule = POLARIZATION_SCHEDULE
+    for number, (start, mode) in enumerate(schedule):
+        if start:
+            session.write_ctrl(mode, 1, 0, 1)
+        stop = schedule[number + 1][0] if number + 1 < len(schedule) else POLARIZATION_CYCLES
+        session.run(cycles, sof, start, stop)
+    return session
+
+
+def polarization_text(state, outcome):
+    return ("Acquisition from the reset spikes on the acquisition link %s: CMA, MMA from input cycle 300 and\n"
+            "DD from 500, step shift 0, pilots every 16 symbols in 256-symbol frames, gains for period 16.\n%s"
+            % (state, outcome))
+
+
+def case_rotation0():
+    session = polarization_case(dict(rotation=0.0), 121)
+    return session, polarization_text(
+        "without polarization rotation", "No exchange may be declared: STATUS bit 1 reads 0 at the end.")
+
+
+def case_rotation30():
+    session = polarization_case(dict(rotation=math.radians(30)), 131)
+    return session, polarization_text(
+        "rotated by 30 degrees", "No exchange is declared. The equalizer does not separate the polarizations\n"
+        "fully within the case.")
+
+
+def case_rotation60():
+    session = polarization_case(dict(rotation=math.radians(60)), 141)
+    return session, polarization_text(
+        "rotated by 60 degrees", "The exchange is declared near input cycle 200. The equalizer does not\n"
+        "separate the polarizations fully within the case.")
+
+
+def case_rotation90():
+    session = polarization_case(dict(rotation=math.radians(90)), 151)
+    return session, polarization_text(
+        "rotated by 90 degrees", "The exchange is declared near input cycle 200, and both loops lock.")
+
+
+def case_exchange():
+    session = polarization_case(dict(rotation=0.0, exchange=True), 161)
+    return session, polarization_text(
+        "with X and Y exchanged", "The exchange is declared near input cycle 200, and both loops lock.")
+
+
+# Combined laser linewidth of 100 kHz at 5.9 GBd, as Wiener phase noise in rad^2 per symbol
+LINEWIDTH_100K = 2 * math.pi * 100e3 / 5.9e9
+LINEWIDTH_CYCLES = 1200
+
+
+def case_linewidth():
+    link = channel.Link(linewidth=LINEWIDTH_100K)
+    frames = pilot_frames(172, 32, 1024, 3)
+    cycles, sof, _, _ = link_block(171, LINEWIDTH_CYCLES, link, frames)
+    session = Session()
+    recommended_setup(session, link, frames, mode=MODE_CMA, mu=0, gains=False)
+    schedule = ((0, MODE_CMA), (400, MODE_MMA), (700, MODE_DD))
+    for number, (start, mode) in enumerate(schedule):
+        if start:
+            session.write_ctrl(mode, 1, 0, 1)
+        stop = schedule[number + 1][0] if number + 1 < len(schedule) else LINEWIDTH_CYCLES
+        session.run(cycles, sof, start, stop)
+    text = ("Acquisition on the acquisition link with 100 kHz of combined laser linewidth (Wiener phase noise of\n"
+            "1.065e-4 rad^2 per symbol): CMA, MMA from input cycle 400 and DD from 700, pilots every 32 symbols,\n"
+            "carrier gains at their reset values (CRGAIN is not written).")
+    return session, text
+
+
 def case_reset_restart():
     link = channel.Link(phase=0.0, frequency=0.0, linewidth=0.0)
     cycles, sof, _, _ = link_block(101, 1000, link, None)
@@ -257,6 +351,12 @@ CASES = {
     "tap_sweep_up": case_tap_sweep_up,
     "tap_sweep_down": case_tap_sweep_down,
     "reset_restart": case_reset_restart,
+    "rotation0": case_rotation0,
+    "rotation30": case_rotation30,
+    "rotation60": case_rotation60,
+    "rotation90": case_rotation90,
+    "exchange": case_exchange,
+    "linewidth": case_linewidth,
 }
 
 

@@ -50,8 +50,8 @@ class Session:
         for k in range(4):
             self.write(eqm.SLICE_HOP[k], address, data)
 
-    def write_ctrl(self, mode, adapt, mu, cr_enable):
-        self.write(0, eqm.ADDR_CTRL, eqm.ctrl_word(mode, adapt, mu, cr_enable))
+    def write_ctrl(self, mode, adapt, mu, cr_enable, detect=1):
+        self.write(0, eqm.ADDR_CTRL, eqm.ctrl_word(mode, adapt, mu, cr_enable, detect))
 
     def write_pilots(self, frames):
         words_x, words_y = frames.pilot_words()
@@ -110,12 +110,14 @@ class Session:
         return {"stim": len(self.stim), "expect": len(self.expect), "ring": len(self.ring)}
 
 
-def recommended_setup(session, link, frames, mode=0, adapt=1, mu=0, ki=11):
-    """Register values that the cases write before traffic."""
+def recommended_setup(session, link, frames, mode=0, adapt=1, mu=0, gains=True):
+    """Register values that the cases write before traffic; gains=False keeps CRGAIN at its reset value."""
     r2_cma, r_mma = channel.recommended_radii(link.shaping)
     session.write_slices(eqm.ADDR_R2_CMA, r2_cma)
     session.write_slices(eqm.ADDR_R_MMA, r_mma)
-    session.write(0, eqm.ADDR_CRGAIN, eqm.crgain_word(0, ki))
+    period = frames.period if frames is not None else eqm.PILOT_RESET
+    if gains:
+        session.write(0, eqm.ADDR_CRGAIN, eqm.crgain_word(*eqm.carrier_gains(period)))
     if frames is not None:
         session.write(0, eqm.ADDR_PILOT, frames.period)
         session.write_pilots(frames)

@@ -215,14 +215,14 @@ def test_result_does_not_depend_on_idle_length():
 # registers
 def test_register_maps():
     model = eqm.Equalizer()
-    assert model.read(0, eqm.ADDR_CTRL) == 0x104
-    assert model.read(0, eqm.ADDR_CRGAIN) == 0x0B00
+    assert model.read(0, eqm.ADDR_CTRL) == 0x304
+    assert model.read(0, eqm.ADDR_CRGAIN) == 0x0A01
     model.write(0, eqm.ADDR_PILOT, 3)
     assert model.read(0, eqm.ADDR_PILOT) == 8
     model.write(0, eqm.ADDR_PILOT, 100)
     assert model.read(0, eqm.ADDR_PILOT) == 64
     model.write(0, eqm.ADDR_CTRL, 0xFFFFFFFF)
-    assert model.read(0, eqm.ADDR_CTRL) == 0x177
+    assert model.read(0, eqm.ADDR_CTRL) == 0x377
     model.write(0, eqm.ADDR_TAP + 5, 0x1F0)
     assert model.read(0, eqm.ADDR_TAP + 5) == ((-16 << 12) & 0xFFFFF) << 8 | 0xF0
     assert model.read(0, eqm.ADDR_TAP + 4) == (64 << 12) << 8 | 64
@@ -239,7 +239,117 @@ def test_core_reset_keeps_pilot_memory():
     model.write(0, eqm.ADDR_CTRL, 0)
     model.core_reset()
     assert model.read(0, eqm.ADDR_PILOT_Y + 7) == 0xDEADBEEF
-    assert model.read(0, eqm.ADDR_CTRL) == 0x104
+    assert model.read(0, eqm.ADDR_CTRL) == 0x304
+
+
+# carrier loop gain and exchange detector
+def test_carrier_gain_shift_fits_the_phase_word():
+    largest = arith.phase_error(127, -128, -8, -8)
+    assert largest == 2040
+    assert arith.phase_error(-128, 127, -8, -8) == -2040
+    assert largest << arith.PE_SHIFT < 1 << (arith.PHASE_BITS - 1)
+    assert -largest << arith.PE_SHIFT >= -(1 << (arith.PHASE_BITS - 1))
+    assert eqm.carrier_gains(8) == (2, 10)
+    assert eqm.carrier_gains(10) == (2, 10)
+    assert eqm.carrier_gains(32) == (1, 10)
+    assert eqm.carrier_gains(64) == (0, 9)
+
+
+def test_exchange_magnitude():
+    assert eqm.magnitude(100, -40) == 120
+    assert eqm.magnitude(-41, 100) == 120
+    assert eqm.magnitude(0, 0) == 0
+
+
+def feed_windows(detector, lanes, pilots, count, first_slot=0, spacing=4):
+    """Feed count pilots with fixed lanes; pilots is a list of (pilot_x, pilot_y)."""
+    slot = first_slot
+    used = []
+    for n in range(count):
+        pilot_x, pilot_y = pilots[n % len(pilots)]
+        z = lanes(pilot_x, pilot_y)
+        used.append(detector.pilot(slot, z, pilot_x, pilot_y, True))
+        slot += spacing
+    return slot, used
+
+
+# Y pilot times the conjugate X pilot is +50, -50, -50, +50, so each lane's correlation with the other
+# lane's pilots cancels over four pilots.
+PILOT_PAIRS = [((5, 5), (5, 5)), ((5, 5), (-5, -5)), ((-5, 5), (5, -5)), ((5, -5), (5, -5))]
+
+
+def test_exchange_declared_after_three_windows():
+    detector = eqm.ExchangeDetector()
+
+    # X lane carries the Y pilots and the reverse, at eight times the pilot level
+    def exchanged(pilot_x, pilot_y):
+        return [8 * pilot_y[0], 8 * pilot_y[1], 8 * pilot_x[0], 8 * pilot_x[1]]
+
+    pilots = eqm.DETECT_PILOTS * eqm.DETECT_WINDOWS
+    slot, used = feed_windows(detector, exchanged, PILOT_PAIRS, pilots - 1)
+    assert detector.toggles == []
+    slot, used = feed_windows(detector, exchanged, PILOT_PAIRS, 1, slot)
+    last = slot - 4
+    assert detector.toggles == [last + eqm.DECISION_EDGE]
+    assert detector.exchanged_at(last + eqm.DECISION_EDGE) == 0
+    assert detector.exchanged_at(last + eqm.DECISION_EDGE + 1) == 1
+
+    # a pilot still in the pipeline at the toggle keeps the old sequences and is dropped, and the next
+    # one starts the new window with the sequences exchanged
+    pilot_x, pilot_y = PILOT_PAIRS[0]
+    assert detector.pilot(last + 4, exchanged(pilot_x, pilot_y), pilot_x, pilot_y, True) == (pilot_x, pilot_y)
+    assert detector.count == 0
+    assert detector.pilot(last + 7, exchanged(pilot_x, pilot_y), pilot_x, pilot_y, True) == (pilot_y, pilot_x)
+    assert detector.count == 1
+
+
+def test_no_exchange_on_straight_lanes_or_a_short_run():
+    def straight(pilot_x, pilot_y):
+        return [8 * pilot_x[0], 8 * pilot_x[1], 8 * pilot_y[0], 8 * pilot_y[1]]
+
+    def exchanged(pilot_x, pilot_y):
+        return [8 * pilot_y[0], 8 * pilot_y[1], 8 * pilot_x[0], 8 * pilot_x[1]]
+
+    detector = eqm.ExchangeDetector()
+    feed_windows(detector, straight, PILOT_PAIRS, 10 * eqm.DETECT_PILOTS)
+    assert detector.toggles == []
+
+    # two exchanged windows, then a straight one, then two exchanged again: the count restarts
+    detector = eqm.ExchangeDetector()
+    slot, _ = feed_windows(detector, exchanged, PILOT_PAIRS, 2 * eqm.DETECT_PILOTS)
+    slot, _ = feed_windows(detector, straight, PILOT_PAIRS, eqm.DETECT_PILOTS, slot)
+    feed_windows(detector, exchanged, PILOT_PAIRS, 2 * eqm.DETECT_PILOTS, slot)
+    assert detector.toggles == []
+
+
+def test_exchange_needs_a_margin_of_one_half():
+    # own correlation 2/5 of the pilot energy, other 3/5: a ratio of 1.5 is not enough
+    def mixed(pilot_x, pilot_y):
+        return [int(16 * pilot_y[0] / 5 * 3 / 2 + 16 * pilot_x[0] / 5),
+                int(16 * pilot_y[1] / 5 * 3 / 2 + 16 * pilot_x[1] / 5),
+                int(16 * pilot_x[0] / 5 * 3 / 2 + 16 * pilot_y[0] / 5),
+                int(16 * pilot_x[1] / 5 * 3 / 2 + 16 * pilot_y[1] / 5)]
+
+    detector = eqm.ExchangeDetector()
+    detector.log = []
+    feed_windows(detector, mixed, PILOT_PAIRS, 4 * eqm.DETECT_PILOTS)
+    assert detector.toggles == []
+    assert all(other <= own + (own >> 1) for _, own, other in detector.log)
+
+
+def test_exchange_swaps_symbol_ports_and_status():
+    cycles, tx_x, tx_y = clean_cycles(200, exchange=True)
+    model = eqm.Equalizer()
+    model.write(0, eqm.ADDR_CTRL, eqm.ctrl_word(0, 0, 0, 1))
+    model.detector.toggles = [100]
+    out = [model.step(True, False, cycles[n]) for n in range(200)]
+    assert model.read(0, eqm.ADDR_STATUS) & 2 == 2
+    # slot 94 leaves before the toggle and slot 95 after it, exchanged back
+    assert [out[94].z[k][0] for k in range(4)] == [int(8 * tx_y[4 * 93 + k].real) for k in range(4)]
+    assert [out[95].z[k][0] for k in range(4)] == [int(8 * tx_x[4 * 94 + k].real) for k in range(4)]
+    model.write(0, eqm.ADDR_CTRL, eqm.ctrl_word(0, 0, 0, 1, detect=0))
+    assert model.read(0, eqm.ADDR_CTRL) == 0x100
+    assert model.read(0, eqm.ADDR_STATUS) & 2 == 2
 
 
 # case format

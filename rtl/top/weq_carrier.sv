@@ -4,7 +4,8 @@
 // as soon as it is known, so that the pilot levels are ready when the slot's z arrives at m + 7. Each
 // polarization's loop turns the pilot's phase error into the phases of the next slots, and the cosine
 // table gives each slice the cos and sin of its own symbol, registered with the mode and adapt enable so
-// that all four slices switch on the same slot. The ring reaches the pilot SRAMs through the same block.
+// that all four slices switch on the same slot. The exchange detector decides which pilot sequence each
+// output lane's loop uses. The ring reaches the pilot SRAMs through the same block.
 module weq_carrier
   import weq_pkg::*;
 (
@@ -16,6 +17,7 @@ module weq_carrier
   input  logic [4*32-1:0]    z,
 
   input  logic               cfg_cr_en,
+  input  logic               cfg_detect,
   input  logic [3:0]         cfg_kp,
   input  logic [3:0]         cfg_ki,
   input  logic [6:0]         cfg_period,
@@ -37,7 +39,8 @@ module weq_carrier
   output logic [PH_W-1:0]    freq_x,
   output logic [PH_W-1:0]    freq_y,
   output logic [15:0]        pilot_count,
-  output logic               frame_seen
+  output logic               frame_seen,
+  output logic               exchanged
 );
 
   // pilot positions, slot m at m + 3
@@ -98,6 +101,8 @@ module weq_carrier
   assign pil_rdata = pil_pol ? rdata_y : rdata_x;
 
   // pilot delay to m + 7
+  // From m + 7 on, pilot_x_7 is the pilot of the loop on the X lane and pilot_y_7 that of the Y lane,
+  // exchanged while the detector holds an exchange.
   logic [7:4] hit_d;
   logic [1:0] slice_d [4:7];
   logic [1:0] lane_4;
@@ -124,14 +129,44 @@ module weq_carrier
     lane_5 <= lane_4;
     pilot_x_6 <= word_x[lane_5*8 +: 8];
     pilot_y_6 <= word_y[lane_5*8 +: 8];
-    pilot_x_7 <= pilot_x_6;
-    pilot_y_7 <= pilot_y_6;
+    pilot_x_7 <= exchanged ? pilot_y_6 : pilot_x_6;
+    pilot_y_7 <= exchanged ? pilot_x_6 : pilot_y_6;
   end
 
   // z of the pilot's slice, each slice's word is {yq, yi, xq, xi}
+  // The symbol registers took the slot's z with the lanes exchanged if the state was set a cycle
+  // earlier, so we swap them back to the lanes as the equalizer holds them.
+  logic z_exchanged;
+  logic [31:0] z_edge_pilot;
   logic [31:0] z_pilot;
 
-  assign z_pilot = z[slice_d[7]*32 +: 32];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      z_exchanged <= 1'b0;
+    end else begin
+      z_exchanged <= exchanged;
+    end
+  end
+
+  assign z_edge_pilot = z[slice_d[7]*32 +: 32];
+  assign z_pilot = z_exchanged ? {z_edge_pilot[15:0], z_edge_pilot[31:16]} : z_edge_pilot;
+
+  // exchange detector
+  weq_exchange_detect u_exchange (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(cfg_cr_en & cfg_detect),
+    .pilot_valid(hit_d[6]),
+    .x_i(z_pilot[7:0]),
+    .x_q(z_pilot[15:8]),
+    .y_i(z_pilot[23:16]),
+    .y_q(z_pilot[31:24]),
+    .own_x_i(pilot_x_7[3:0]),
+    .own_x_q(pilot_x_7[7:4]),
+    .own_y_i(pilot_y_7[3:0]),
+    .own_y_q(pilot_y_7[7:4]),
+    .exchanged(exchanged)
+  );
 
   // phase loops, symbol phase indexes of slot c at c + 2
   logic [4*8-1:0] index_x;

@@ -1,7 +1,7 @@
 // Pilot phase detector, second-order loop filter and symbol phases of one polarization.
 //
-// A pilot's phase error pe = zQ * pI - zI * pQ is registered, and in the next cycle it adds pe << 12 >> KI
-// into the frequency F and loads the one-shot correction C = pe << 12 >> KP. The base phase PB advances by
+// A pilot's phase error pe = zQ * pI - zI * pQ is registered, and in the next cycle it adds pe << 16 >> KI
+// into the frequency F and loads the one-shot correction C = pe << 16 >> KP. The base phase PB advances by
 // 4 * F for each valid slot and by C once, and symbol k of a slot gets PB + k * F, rounded here to the
 // 8-bit index of the cosine table. Phases are 28-bit fractions of a turn and wrap.
 module weq_phase_loop
@@ -53,7 +53,8 @@ module weq_phase_loop
   logic [PH_W-1:0] base;
   logic [PH_W-1:0] base_step;
 
-  assign error_scaled = {{(PH_W - 25){error[12]}}, error, 12'd0};
+  // pe lies within +-2040, so its low 12 bits hold it and pe << 16 fits the signed phase word.
+  assign error_scaled = {error[11:0], 16'd0};
   assign freq_step = error_scaled >>> ki;
   assign correction_next = error_scaled >>> kp;
 

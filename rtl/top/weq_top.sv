@@ -245,12 +245,18 @@ module weq_top
   );
 
   // Symbol and carrier registers, c7
+  // While an exchange is declared, the X lanes of the equalizer carry the sent Y and leave on sym_y*.
   logic [4*32-1:0] z_edge;
+  logic exchanged;
 
   for (genvar k = 0; k < 4; k++) begin : g_symbol
     always_ff @(posedge core_clk) begin
       if (z_valid[k]) begin
-        z_edge[k*32 +: 32] <= z_slice[k*32 +: 32];
+        if (exchanged) begin
+          z_edge[k*32 +: 32] <= {z_slice[k*32 +: 16], z_slice[k*32 + 16 +: 16]};
+        end else begin
+          z_edge[k*32 +: 32] <= z_slice[k*32 +: 32];
+        end
       end
     end
 
@@ -290,6 +296,7 @@ module weq_top
 
   // Carrier recovery
   logic cfg_cr_en;
+  logic cfg_detect;
   logic [3:0] cfg_kp;
   logic [3:0] cfg_ki;
   logic [6:0] cfg_period;
@@ -314,6 +321,7 @@ module weq_top
     .slot_sof(slot_sof[1]),
     .z(z_edge),
     .cfg_cr_en(cfg_cr_en),
+    .cfg_detect(cfg_detect),
     .cfg_kp(cfg_kp),
     .cfg_ki(cfg_ki),
     .cfg_period(cfg_period),
@@ -332,7 +340,8 @@ module weq_top
     .freq_x(freq_x),
     .freq_y(freq_y),
     .pilot_count(pilot_count),
-    .frame_seen(frame_seen)
+    .frame_seen(frame_seen),
+    .exchanged(exchanged)
   );
 
   // Top ring stop and registers
@@ -373,6 +382,7 @@ module weq_top
     .cfg_adapt(cfg_adapt),
     .cfg_mu(cfg_mu),
     .cfg_cr_en(cfg_cr_en),
+    .cfg_detect(cfg_detect),
     .cfg_period(cfg_period),
     .cfg_kp(cfg_kp),
     .cfg_ki(cfg_ki),
@@ -391,7 +401,8 @@ module weq_top
     .freq_x(freq_x),
     .freq_y(freq_y),
     .pilot_count(pilot_count),
-    .frame_seen(frame_seen)
+    .frame_seen(frame_seen),
+    .exchanged(exchanged)
   );
 
   // Scan

@@ -35,12 +35,14 @@ module weq_top_regs
   output logic              cfg_adapt,
   output logic [2:0]        cfg_mu,
   output logic              cfg_cr_en,
+  output logic              cfg_detect,
   output logic [6:0]        cfg_period,
   output logic [3:0]        cfg_kp,
   output logic [3:0]        cfg_ki,
 
   input  logic [15:0]       pilot_count,
   input  logic              frame_seen,
+  input  logic              exchanged,
   input  logic [PH_W-1:0]   freq_x,
   input  logic [PH_W-1:0]   freq_y
 );
@@ -134,15 +136,17 @@ module weq_top_regs
       cfg_adapt <= 1'b1;
       cfg_mu <= 3'd0;
       cfg_cr_en <= 1'b1;
+      cfg_detect <= 1'b1;
       cfg_period <= 7'd32;
-      cfg_kp <= 4'd0;
-      cfg_ki <= 4'd11;
+      cfg_kp <= 4'd1;
+      cfg_ki <= 4'd10;
     end else if (register_write) begin
       if (core_addr == ADDR_CTRL) begin
         cfg_mode <= core_wdata[1:0];
         cfg_adapt <= core_wdata[2];
         cfg_mu <= core_wdata[6:4];
         cfg_cr_en <= core_wdata[8];
+        cfg_detect <= core_wdata[9];
       end
       if (core_addr == ADDR_PILOT) begin
         cfg_period <= period_value;
@@ -159,10 +163,10 @@ module weq_top_regs
 
   always_comb begin
     case (core_addr)
-      ADDR_CTRL: register_value = {23'd0, cfg_cr_en, 1'b0, cfg_mu, 1'b0, cfg_adapt, cfg_mode};
+      ADDR_CTRL: register_value = {22'd0, cfg_detect, cfg_cr_en, 1'b0, cfg_mu, 1'b0, cfg_adapt, cfg_mode};
       ADDR_PILOT: register_value = {25'd0, cfg_period};
       ADDR_CRGAIN: register_value = {20'd0, cfg_ki, 4'd0, cfg_kp};
-      ADDR_STATUS: register_value = {pilot_count, 15'd0, frame_seen};
+      ADDR_STATUS: register_value = {pilot_count, 14'd0, exchanged, frame_seen};
       ADDR_FREQ_X: register_value = {{(DATA_W - PH_W){freq_x[PH_W-1]}}, freq_x};
       ADDR_FREQ_Y: register_value = {{(DATA_W - PH_W){freq_y[PH_W-1]}}, freq_y};
       default: register_value = sel_tap ? tap_rd_data : '0;
