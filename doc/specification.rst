@@ -342,8 +342,9 @@ sent Y, and FREQ_Y the reverse. The pilot memories are never exchanged.
 
 Choices and limits. Swapping the tap rows instead would leave nothing exchanged for the host to see, but it
 needs a multiplexer on all 144 accumulators, taps and mirrors, in the accumulator's recurrence, which is the
-tightest stage of the top. The correction here costs the two pilot multiplexers, a lane swap of the pilot
-slice's z before the detectors, and a multiplexer in front of each of the 128 symbol registers. The
+tightest stage of the top. The correction here costs a lane swap of the pilot slice's z and of the pilots in
+front of the two loops, and a multiplexer in front of each of the 128 symbol registers. The detector reads
+the symbol registers and the stored pilots as they are, which gives the same sums in another order. The
 detector judges only which lane holds more of which polarization. It does not remove a partial rotation,
 which is the equalizer's work, and near 45 degrees either decision is right. A lane whose constellation is
 mirrored (I and Q of one polarization exchanged) is not detected. With pilots every 16 symbols the three

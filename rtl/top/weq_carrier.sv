@@ -101,8 +101,6 @@ module weq_carrier
   assign pil_rdata = pil_pol ? rdata_y : rdata_x;
 
   // pilot delay to m + 7
-  // From m + 7 on, pilot_x_7 is the pilot of the loop on the X lane and pilot_y_7 that of the Y lane,
-  // exchanged while the detector holds an exchange.
   logic [7:4] hit_d;
   logic [1:0] slice_d [4:7];
   logic [1:0] lane_4;
@@ -129,16 +127,20 @@ module weq_carrier
     lane_5 <= lane_4;
     pilot_x_6 <= word_x[lane_5*8 +: 8];
     pilot_y_6 <= word_y[lane_5*8 +: 8];
-    pilot_x_7 <= exchanged ? pilot_y_6 : pilot_x_6;
-    pilot_y_7 <= exchanged ? pilot_x_6 : pilot_y_6;
+    pilot_x_7 <= pilot_x_6;
+    pilot_y_7 <= pilot_y_6;
   end
 
   // z of the pilot's slice, each slice's word is {yq, yi, xq, xi}
-  // The symbol registers took the slot's z with the lanes exchanged if the state was set a cycle
-  // earlier, so we swap them back to the lanes as the equalizer holds them.
+  // The symbol registers took the slot's z with the lanes exchanged if the state was set a cycle earlier.
+  // Their X part then holds the lane that carries the sent X either way, so it always meets the X pilot.
+  // Each loop follows its own lane, which it finds in the other part while the lanes are exchanged.
   logic z_exchanged;
-  logic [31:0] z_edge_pilot;
   logic [31:0] z_pilot;
+  logic [15:0] z_lane_x;
+  logic [15:0] z_lane_y;
+  logic [7:0] pilot_lane_x;
+  logic [7:0] pilot_lane_y;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,8 +150,11 @@ module weq_carrier
     end
   end
 
-  assign z_edge_pilot = z[slice_d[7]*32 +: 32];
-  assign z_pilot = z_exchanged ? {z_edge_pilot[15:0], z_edge_pilot[31:16]} : z_edge_pilot;
+  assign z_pilot = z[slice_d[7]*32 +: 32];
+  assign z_lane_x = z_exchanged ? z_pilot[31:16] : z_pilot[15:0];
+  assign z_lane_y = z_exchanged ? z_pilot[15:0] : z_pilot[31:16];
+  assign pilot_lane_x = z_exchanged ? pilot_y_7 : pilot_x_7;
+  assign pilot_lane_y = z_exchanged ? pilot_x_7 : pilot_y_7;
 
   // exchange detector
   weq_exchange_detect u_exchange (
@@ -161,10 +166,10 @@ module weq_carrier
     .x_q(z_pilot[15:8]),
     .y_i(z_pilot[23:16]),
     .y_q(z_pilot[31:24]),
-    .own_x_i(pilot_x_7[3:0]),
-    .own_x_q(pilot_x_7[7:4]),
-    .own_y_i(pilot_y_7[3:0]),
-    .own_y_q(pilot_y_7[7:4]),
+    .pilot_x_i(pilot_x_7[3:0]),
+    .pilot_x_q(pilot_x_7[7:4]),
+    .pilot_y_i(pilot_y_7[3:0]),
+    .pilot_y_q(pilot_y_7[7:4]),
     .exchanged(exchanged)
   );
 
@@ -180,10 +185,10 @@ module weq_carrier
     .ki(cfg_ki),
     .slot_valid(slot_valid),
     .pilot_valid(hit_d[7]),
-    .z_i(z_pilot[7:0]),
-    .z_q(z_pilot[15:8]),
-    .pilot_i(pilot_x_7[3:0]),
-    .pilot_q(pilot_x_7[7:4]),
+    .z_i(z_lane_x[7:0]),
+    .z_q(z_lane_x[15:8]),
+    .pilot_i(pilot_lane_x[3:0]),
+    .pilot_q(pilot_lane_x[7:4]),
     .phase_index(index_x),
     .freq(freq_x)
   );
@@ -196,10 +201,10 @@ module weq_carrier
     .ki(cfg_ki),
     .slot_valid(slot_valid),
     .pilot_valid(hit_d[7]),
-    .z_i(z_pilot[23:16]),
-    .z_q(z_pilot[31:24]),
-    .pilot_i(pilot_y_7[3:0]),
-    .pilot_q(pilot_y_7[7:4]),
+    .z_i(z_lane_y[7:0]),
+    .z_q(z_lane_y[15:8]),
+    .pilot_i(pilot_lane_y[3:0]),
+    .pilot_q(pilot_lane_y[7:4]),
     .phase_index(index_y),
     .freq(freq_y)
   );

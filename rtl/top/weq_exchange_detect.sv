@@ -1,10 +1,11 @@
 // Polarization exchange detector of the carrier recovery.
 //
-// For each pilot we correlate each output lane with the pilot that its own loop uses and with the other
-// lane's pilot, and sum the four products over a window of 16 pilots. At the end of a window the summed
-// magnitudes of the other pilots must exceed those of the own pilots by half to count, and three such
-// windows in a row toggle the exchange state, which swaps the loops' pilots and the symbol output lanes.
-// A toggle drops the pilots still in this pipeline, because they were taken with the old pilots.
+// For each pilot we correlate the X and Y parts of the symbol registers with the X and Y pilots and sum the
+// four products over a window of 16 pilots. At the end of a window the summed magnitudes of the crossed
+// pairs must exceed those of the straight pairs by half to count, and three such windows in a row toggle
+// the exchange state, which swaps the loops' pilots and the symbol output lanes. The symbol registers
+// already hold the lanes exchanged while the state is set, so straight pairs are a lane and the pilots
+// of its straight loop. A toggle drops the pilots still in this pipeline, since they were taken the old way.
 module weq_exchange_detect (
   input  logic              clk,
   input  logic              rst_n,
@@ -15,10 +16,10 @@ module weq_exchange_detect (
   input  logic signed [7:0] x_q,
   input  logic signed [7:0] y_i,
   input  logic signed [7:0] y_q,
-  input  logic signed [3:0] own_x_i,
-  input  logic signed [3:0] own_x_q,
-  input  logic signed [3:0] own_y_i,
-  input  logic signed [3:0] own_y_q,
+  input  logic signed [3:0] pilot_x_i,
+  input  logic signed [3:0] pilot_x_q,
+  input  logic signed [3:0] pilot_y_i,
+  input  logic signed [3:0] pilot_y_q,
 
   output logic              exchanged
 );
@@ -42,21 +43,21 @@ module weq_exchange_detect (
     end
   end
 
-  // lane products with the conjugate pilots: X own, X other, Y own, Y other
+  // products with the conjugate pilots: X straight, X crossed, Y straight, Y crossed
   logic signed [PRODUCT_W-1:0] product_re [4];
   logic signed [PRODUCT_W-1:0] product_im [4];
   logic signed [PRODUCT_W-1:0] product_re_q [4];
   logic signed [PRODUCT_W-1:0] product_im_q [4];
   logic product_valid;
 
-  assign product_re[0] = x_i * own_x_i + x_q * own_x_q;
-  assign product_im[0] = x_q * own_x_i - x_i * own_x_q;
-  assign product_re[1] = x_i * own_y_i + x_q * own_y_q;
-  assign product_im[1] = x_q * own_y_i - x_i * own_y_q;
-  assign product_re[2] = y_i * own_y_i + y_q * own_y_q;
-  assign product_im[2] = y_q * own_y_i - y_i * own_y_q;
-  assign product_re[3] = y_i * own_x_i + y_q * own_x_q;
-  assign product_im[3] = y_q * own_x_i - y_i * own_x_q;
+  assign product_re[0] = x_i * pilot_x_i + x_q * pilot_x_q;
+  assign product_im[0] = x_q * pilot_x_i - x_i * pilot_x_q;
+  assign product_re[1] = x_i * pilot_y_i + x_q * pilot_y_q;
+  assign product_im[1] = x_q * pilot_y_i - x_i * pilot_y_q;
+  assign product_re[2] = y_i * pilot_y_i + y_q * pilot_y_q;
+  assign product_im[2] = y_q * pilot_y_i - y_i * pilot_y_q;
+  assign product_re[3] = y_i * pilot_x_i + y_q * pilot_x_q;
+  assign product_im[3] = y_q * pilot_x_i - y_i * pilot_x_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !enable || toggle) begin
@@ -142,14 +143,14 @@ module weq_exchange_detect (
     end
   end
 
-  // own and other pilots, m + 11
-  logic [MAG_W+1:0] own;
-  logic [MAG_W+1:0] other;
+  // straight and crossed sums, m + 11
+  logic [MAG_W+1:0] straight;
+  logic [MAG_W+1:0] crossed;
   logic compare_valid;
 
   always_ff @(posedge clk) begin
-    own <= {1'b0, magnitude[0]} + {1'b0, magnitude[2]};
-    other <= {1'b0, magnitude[1]} + {1'b0, magnitude[3]};
+    straight <= {1'b0, magnitude[0]} + {1'b0, magnitude[2]};
+    crossed <= {1'b0, magnitude[1]} + {1'b0, magnitude[3]};
   end
 
   // valid of the decision stages
@@ -170,8 +171,8 @@ module weq_exchange_detect (
   logic exchange_window;
   logic [1:0] windows;
 
-  assign threshold = {1'b0, own} + {2'b00, own[MAG_W+1:1]};
-  assign exchange_window = {1'b0, other} > threshold;
+  assign threshold = {1'b0, straight} + {2'b00, straight[MAG_W+1:1]};
+  assign exchange_window = {1'b0, crossed} > threshold;
   assign toggle = enable & compare_valid & exchange_window & (windows == 2'(WINDOWS - 1));
 
   always_ff @(posedge clk) begin
