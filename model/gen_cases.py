@@ -62,7 +62,6 @@ def acquisition(link=None, seed=11, taps=9, period=32, earlier=False):
 
 
 # The carrier offset turns the phase 3.2 times over the run, so that every entry of the cosine table is used.
-# KI 10 pulls the loop in from F = 0 within about 1000 input cycles, against about 1250 with KI 11.
 def case_workload():
     link = channel.Link(rotation=0.1, phase=-0.4, frequency=2e-4)
     warmup, _, _ = acquisition(link, seed=21)
@@ -79,7 +78,8 @@ def case_workload():
     session.run(cycles, sof, 0, len(cycles))
     text = ("Sustained workload, a valid input every cycle, DD with step shift 1 from taps converged on the same\n"
             "link and written through the ring. A carrier offset of 2e-4 cycles per symbol turns the phase 3.2\n"
-            "times over the run, and with KI 10 the pilots lock it from F = 0 within about 1000 input cycles.")
+            "times over the run, and with the gains for period 32 the pilots lock it from F = 0 within the\n"
+            "first 250 input cycles.")
     return session, text
 
 
