@@ -18,6 +18,12 @@ TAP_SHIFT = 19
 FIR_SHIFT = 5
 PE_SHIFT = 16
 
+# CTRL's MU is a signed step exponent, and the merged gradient is shifted left by STEP_BASE - MU
+MU_BITS = 4
+MU_MIN = -4
+MU_MAX = 7
+STEP_BASE = 7
+
 # 64QAM rings for the radius-directed error
 RDE_RADII = (128, 640, 1152, 1664, 2176, 3200, 3712, 4736, 6272)
 RDE_THRESHOLDS = (384, 896, 1408, 1920, 2688, 3456, 4224, 5504)
@@ -121,7 +127,7 @@ def partial_gradient(ey, x4):
 
 
 def accumulate(accumulator, merged, mu):
-    return sat(accumulator + (merged << (7 - mu)), ACC_BITS)
+    return sat(accumulator + (merged << (STEP_BASE - mu)), ACC_BITS)
 
 
 def tap_value(accumulator):

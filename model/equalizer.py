@@ -32,7 +32,7 @@ ADDR_ERR_SHIFT = 0x002
 ADDR_SYM_COUNT = 0x003
 
 CTRL_RESET = 0x304
-CTRL_MASK = 0x377
+CTRL_MASK = 0x3F7
 PILOT_RESET = 32
 CRGAIN_RESET = 0x0A01
 CRGAIN_MASK = 0x0F0F
@@ -55,7 +55,7 @@ DETECT_WINDOWS = 3
 
 
 def ctrl_word(mode, adapt, mu, cr_enable, detect=1):
-    return (mode & 3) | (int(adapt) << 2) | ((mu & 7) << 4) | (int(cr_enable) << 8) | (int(detect) << 9)
+    return (mode & 3) | (int(adapt) << 2) | ((mu & 15) << 4) | (int(cr_enable) << 8) | (int(detect) << 9)
 
 
 def err_shift_word(cma, rde, mma, dd):
@@ -218,7 +218,7 @@ class Equalizer:
 
     @property
     def mu(self):
-        return (self.ctrl >> 4) & 7
+        return arith.to_signed(self.ctrl >> 4, arith.MU_BITS)
 
     @property
     def cr_enable(self):
@@ -398,7 +398,8 @@ class Equalizer:
                 value = arith.to_signed(data & 0xFF, 8)
                 self.accumulator.reshape(-1)[b] = value << arith.TAP_SHIFT
         elif address == ADDR_CTRL:
-            self.ctrl = data & CTRL_MASK
+            mu = max(arith.to_signed(data >> 4, arith.MU_BITS), arith.MU_MIN)
+            self.ctrl = (data & CTRL_MASK & ~0xF0) | ((mu & 15) << 4)
             if not (self.cr_enable and self.detect_enable):
                 self.detector.clear()
                 self.detector.exchange_windows = 0

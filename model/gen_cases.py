@@ -9,6 +9,8 @@ import numpy as np
 from . import channel
 from . import equalizer as eqm
 from .arith import MODE_CMA, MODE_DD, MODE_MMA, MODE_RDE
+
+MODE_NAMES = {MODE_CMA: "CMA", MODE_RDE: "RDE", MODE_MMA: "MMA", MODE_DD: "DD"}
 from .session import Session, recommended_setup
 
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -29,14 +31,30 @@ def pilot_frames(seed, period, length, first_cycle, levels=(5,)):
                           pilots_y=channel.pilot_table(rng, count, levels))
 
 
-# acquisition from the reset spikes
+# acquisition from the reset spikes, as (input cycle, mode, MU) of each CTRL write
+# CMA starts with the largest step to pull the taps towards the polarization quickly, and every later mode
+# takes a smaller one, so that the misadjustment of a large step does not stay in the DD error.
 ACQUISITION_CYCLES = 4000
-ACQUISITION_SCHEDULE = ((0, MODE_CMA), (1500, MODE_MMA), (2500, MODE_DD))
+ACQUISITION_SCHEDULE = ((0, MODE_CMA, -4), (500, MODE_CMA, -2), (1500, MODE_MMA, -2), (2500, MODE_DD, -3),
+                        (3000, MODE_DD, -1))
+
+# The earlier design's largest step was MU 0, which it used in every mode.
+EARLIER_SCHEDULE = ((0, MODE_CMA, 0), (1500, MODE_MMA, 0), (2500, MODE_DD, 0))
 
 
-# The earlier carrier recovery shifted pe by 12 with KP 0 and KI 11 and had no exchange detector. KP 4 and
-# KI 15 give exactly its gains, so earlier=True runs it for the model's convergence record.
-EARLIER_GAINS = (4, 15)
+def run_schedule(session, schedule, cycles, sof, total, detect=1):
+    for number, (start, mode, mu) in enumerate(schedule):
+        if start:
+            session.write_ctrl(mode, 1, mu, 1, detect)
+        stop = schedule[number + 1][0] if number + 1 < len(schedule) else total
+        session.run(cycles, sof, start, stop)
+
+
+def schedule_text(schedule):
+    steps = ["%s with MU %d" % (MODE_NAMES[schedule[0][1]], schedule[0][2])]
+    for start, mode, mu in schedule[1:]:
+        steps.append("%s with MU %d from input cycle %d" % (MODE_NAMES[mode], mu, start))
+    return ", ".join(steps)
 
 
 def acquisition(link=None, seed=11, taps=9, period=32, earlier=False):
@@ -44,20 +62,13 @@ def acquisition(link=None, seed=11, taps=9, period=32, earlier=False):
     frames = pilot_frames(seed + 1, period, 1024, 3)
     cycles, sof, tx_x, tx_y = link_block(seed, ACQUISITION_CYCLES, link, frames)
     session = Session(taps=taps)
-    recommended_setup(session, link, frames, mode=MODE_CMA, mu=0)
-    detect = 1
-    if earlier:
-        detect = 0
-        session.write(0, eqm.ADDR_CRGAIN, eqm.crgain_word(*EARLIER_GAINS))
-        session.write_ctrl(MODE_CMA, 1, 0, 1, detect)
-    for number, (start, mode) in enumerate(ACQUISITION_SCHEDULE):
-        if start:
-            session.write_ctrl(mode, 1, 0, 1, detect)
-        stop = ACQUISITION_SCHEDULE[number + 1][0] if number + 1 < len(ACQUISITION_SCHEDULE) else ACQUISITION_CYCLES
-        session.run(cycles, sof, start, stop)
+    schedule = EARLIER_SCHEDULE if earlier else ACQUISITION_SCHEDULE
+    recommended_setup(session, link, frames, mode=MODE_CMA, mu=schedule[0][2])
+    run_schedule(session, schedule, cycles, sof, ACQUISITION_CYCLES)
     kp, ki = eqm.carrier_gains(period)
-    text = ("Acquisition from the reset spikes: CMA, then MMA from input cycle 1500 and DD from 2500,\n"
-            "step shift 0, pilots every 32 symbols in 1024-symbol frames, carrier gains KP %d and KI %d." % (kp, ki))
+    text = ("Acquisition from the reset spikes: %s,\n"
+            "pilots every 32 symbols in 1024-symbol frames, carrier gains KP %d and KI %d."
+            % (schedule_text(schedule), kp, ki))
     return session, text, (tx_x, tx_y)
 
 
@@ -248,29 +259,34 @@ def case_tap_sweep_down():
 
 # Polarization states from the reset spikes. Pilots every 16 symbols in 256-symbol frames keep the detector's
 # windows short (64 input cycles) and the pilot memory writes few.
-POLARIZATION_CYCLES = 800
-POLARIZATION_SCHEDULE = ((0, MODE_CMA), (300, MODE_MMA), (500, MODE_DD))
+POLARIZATION_CYCLES = 1500
+POLARIZATION_SCHEDULE = ((0, MODE_CMA, -4), (400, MODE_MMA, -3), (700, MODE_DD, -3), (1200, MODE_DD, -1))
+
+# The earlier cases ran 800 input cycles at MU 0.
+EARLIER_POLARIZATION_CYCLES = 800
+EARLIER_POLARIZATION_SCHEDULE = ((0, MODE_CMA, 0), (300, MODE_MMA, 0), (500, MODE_DD, 0))
+
+
+def polarization_run(settings, seed, earlier=False):
+    link = channel.Link(**settings)
+    total = EARLIER_POLARIZATION_CYCLES if earlier else POLARIZATION_CYCLES
+    schedule = EARLIER_POLARIZATION_SCHEDULE if earlier else POLARIZATION_SCHEDULE
+    frames = pilot_frames(seed + 1, 16, 256, 3)
+    cycles, sof, tx_x, tx_y = link_block(seed, total, link, frames)
+    session = Session()
+    recommended_setup(session, link, frames, mode=MODE_CMA, mu=schedule[0][2])
+    run_schedule(session, schedule, cycles, sof, total)
+    return session, (tx_x, tx_y)
 
 
 def polarization_case(settings, seed):
-    link = channel.Link(**settings)
-    frames = pilot_frames(seed + 1, 16, 256, 3)
-    cycles, sof, _, _ = link_block(seed, POLARIZATION_CYCLES, link, frames)
-    session = Session()
-    recommended_setup(session, link, frames, mode=MODE_CMA, mu=0)
-    schedule = POLARIZATION_SCHEDULE
-    for number, (start, mode) in enumerate(schedule):
-        if start:
-            session.write_ctrl(mode, 1, 0, 1)
-        stop = schedule[number + 1][0] if number + 1 < len(schedule) else POLARIZATION_CYCLES
-        session.run(cycles, sof, start, stop)
-    return session
+    return polarization_run(settings, seed)[0]
 
 
 def polarization_text(state, outcome):
-    return ("Acquisition from the reset spikes on the acquisition link %s: CMA, MMA from input cycle 300 and\n"
-            "DD from 500, step shift 0, pilots every 16 symbols in 256-symbol frames, gains for period 16.\n%s"
-            % (state, outcome))
+    return ("Acquisition from the reset spikes on the acquisition link %s: %s,\n"
+            "pilots every 16 symbols in 256-symbol frames, gains for period 16.\n%s"
+            % (state, schedule_text(POLARIZATION_SCHEDULE), outcome))
 
 
 def case_rotation0():

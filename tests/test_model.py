@@ -104,11 +104,28 @@ def test_accumulator_and_tap_clamp():
     assert arith.accumulate(one, -3, 7) == one - 3
     assert arith.accumulate((1 << 26) - 100, 256, 0) == (1 << 26) - 1
     assert arith.accumulate(-(1 << 26) + 5, -256, 0) == -(1 << 26)
+    assert arith.accumulate(one, 256, -4) == one + (1 << 19)
+    assert arith.accumulate(one, -248, -4) == one - 248 * 2048
     assert arith.tap_value(one + (1 << 18)) == 65
     assert arith.tap_value(one + (1 << 18) - 1) == 64
     assert arith.tap_value((1 << 26) - 1) == 127
     assert arith.tap_value(127 * (1 << 19) + (1 << 18)) == 127
     assert arith.tap_value(-(1 << 26)) == -128
+
+
+def test_largest_update_moves_a_tap_by_one_step():
+    # The far half's mirrors follow a tap by -1, 0 or +1 per cycle, so no update may move it further.
+    pg = arith.partial_gradient(np.arange(-32, 32)[:, None], np.arange(-8, 8)[None, :, None])
+    merged = np.array([4 * int(pg.min()), 4 * int(pg.max())])
+    rng = np.random.default_rng(3)
+    edges = np.arange(-128, 128)[:, None] * (1 << 19) + (1 << 18) + np.arange(-3, 3)[None, :]
+    accumulators = np.concatenate([edges.reshape(-1), rng.integers(-(1 << 26), 1 << 26, 4000)])
+    accumulators = np.clip(accumulators, -(1 << 26), (1 << 26) - 1)
+    before = arith.tap_value(accumulators)
+    for mu in range(arith.MU_MIN, arith.MU_MAX + 1):
+        for update in merged:
+            after = arith.tap_value(arith.accumulate(accumulators, update, mu))
+            assert np.abs(after - before).max() <= 1
 
 
 def test_phase_detector_and_pilot_lanes():
@@ -222,7 +239,14 @@ def test_register_maps():
     model.write(0, eqm.ADDR_PILOT, 100)
     assert model.read(0, eqm.ADDR_PILOT) == 64
     model.write(0, eqm.ADDR_CTRL, 0xFFFFFFFF)
-    assert model.read(0, eqm.ADDR_CTRL) == 0x377
+    assert model.read(0, eqm.ADDR_CTRL) == 0x3F7
+    assert model.mu == -1
+    model.write(0, eqm.ADDR_CTRL, 0x80)
+    assert model.read(0, eqm.ADDR_CTRL) == 0xC0
+    model.write(0, eqm.ADDR_CTRL, 0xB0)
+    assert model.mu == -4
+    model.write(0, eqm.ADDR_CTRL, 0x70)
+    assert model.mu == 7
     model.write(0, eqm.ADDR_TAP + 5, 0x1F0)
     assert model.read(0, eqm.ADDR_TAP + 5) == ((-16 << 12) & 0xFFFFF) << 8 | 0xF0
     assert model.read(0, eqm.ADDR_TAP + 4) == (64 << 12) << 8 | 64
