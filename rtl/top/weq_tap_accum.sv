@@ -14,7 +14,7 @@ module weq_tap_accum
   input  logic [NTAPS*GRAD_W-1:0] pg1,
   input  logic [NTAPS*GRAD_W-1:0] pg2,
   input  logic [NTAPS*GRAD_W-1:0] pg3,
-  input  logic [2:0] mu,
+  input  logic [3:0] mu,
 
   input  logic tap_wr_en,
   input  logic [7:0] tap_wr_index,

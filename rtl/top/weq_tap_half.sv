@@ -14,7 +14,7 @@ module weq_tap_half
 
   input  logic [NTAPS*GRAD_W-1:0] pg_north,
   input  logic [NTAPS*GRAD_W-1:0] pg_south,
-  input  logic [2:0] mu,
+  input  logic [3:0] mu,
 
   output logic [NTAPS/2*(GRAD_W+1)-1:0] far_sum_out,
   input  logic [NTAPS/2*(GRAD_W+1)-1:0] far_sum_in,
@@ -32,7 +32,7 @@ module weq_tap_half
 
   localparam int HALF_TAPS = NTAPS / 2;
   localparam int SUM_W = GRAD_W + 1;
-  localparam int INCREMENT_W = GRAD_W + 2 + 7;
+  localparam int INCREMENT_W = GRAD_W + 2 + 11;
   localparam int READ_W = ACC_W - 7 + TAP_W;
 
   // Flat tap index of entry n of a half's own taps, ordered by output, stream and tap
@@ -51,13 +51,14 @@ module weq_tap_half
   endfunction
 
   // Step shift and write port registers
-  logic [2:0] mu_local;
+  // MU is signed from -4 to 7, so the shift 7 - MU runs from 11 down to 0.
+  logic [3:0] step_shift;
   logic write_en;
   logic [7:0] write_index;
   logic [TAP_W-1:0] write_value;
 
   always_ff @(posedge clk) begin
-    mu_local <= mu;
+    step_shift <= 4'd7 - mu;
   end
 
   // Index and value are the ring stop's held address and data, so we take them only with the strobe,
@@ -113,7 +114,7 @@ module weq_tap_half
                   + {far_sum_in[n*SUM_W + SUM_W-1], far_sum_in[n*SUM_W +: SUM_W]};
 
     always_ff @(posedge clk) begin
-      increment <= {{(INCREMENT_W-SUM_W-1){merged[SUM_W]}}, merged} << (3'd7 - mu_local);
+      increment <= {{(INCREMENT_W-SUM_W-1){merged[SUM_W]}}, merged} << step_shift;
     end
 
     // Accumulate and saturate, c18

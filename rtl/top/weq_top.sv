@@ -270,7 +270,7 @@ module weq_top
   assign sym_sof = slot_sof[7];
 
   // Tap accumulators
-  logic [2:0] cfg_mu;
+  logic [3:0] cfg_mu;
   logic tap_wr_en;
   logic [7:0] tap_wr_index;
   logic [7:0] tap_wr_value;

@@ -33,7 +33,7 @@ module weq_top_regs
 
   output logic [1:0]        cfg_mode,
   output logic              cfg_adapt,
-  output logic [2:0]        cfg_mu,
+  output logic [3:0]        cfg_mu,
   output logic              cfg_cr_en,
   output logic              cfg_detect,
   output logic [6:0]        cfg_period,
@@ -130,11 +130,17 @@ module weq_top_regs
 
   assign period_value = (core_wdata[6:0] < 7'd8) ? 7'd8 : (core_wdata[6:0] > 7'd64) ? 7'd64 : core_wdata[6:0];
 
+  // MU is signed, and a write below -4 is clamped, because a larger step could move a tap by more than
+  // one step per cycle and the far half's mirrors would lose it.
+  logic [3:0] mu_value;
+
+  assign mu_value = (core_wdata[7:6] == 2'b10) ? 4'b1100 : core_wdata[7:4];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_mode <= 2'd0;
       cfg_adapt <= 1'b1;
-      cfg_mu <= 3'd0;
+      cfg_mu <= 4'd0;
       cfg_cr_en <= 1'b1;
       cfg_detect <= 1'b1;
       cfg_period <= 7'd32;
@@ -144,7 +150,7 @@ module weq_top_regs
       if (core_addr == ADDR_CTRL) begin
         cfg_mode <= core_wdata[1:0];
         cfg_adapt <= core_wdata[2];
-        cfg_mu <= core_wdata[6:4];
+        cfg_mu <= mu_value;
         cfg_cr_en <= core_wdata[8];
         cfg_detect <= core_wdata[9];
       end
@@ -163,7 +169,7 @@ module weq_top_regs
 
   always_comb begin
     case (core_addr)
-      ADDR_CTRL: register_value = {22'd0, cfg_detect, cfg_cr_en, 1'b0, cfg_mu, 1'b0, cfg_adapt, cfg_mode};
+      ADDR_CTRL: register_value = {22'd0, cfg_detect, cfg_cr_en, cfg_mu, 1'b0, cfg_adapt, cfg_mode};
       ADDR_PILOT: register_value = {25'd0, cfg_period};
       ADDR_CRGAIN: register_value = {20'd0, cfg_ki, 4'd0, cfg_kp};
       ADDR_STATUS: register_value = {pilot_count, 14'd0, exchanged, frame_seen};
