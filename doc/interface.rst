@@ -150,7 +150,9 @@ Address            Name        Access  Reset        Fields
 0x200 + b          TAP         rw      spike        write: data[7:0] = tap b, sets A = tap << 19;
                                                     read: {4'b0, A[26:7], tap[7:0]}
 0x300              CTRL        rw      0x304        [1:0] mode (0 CMA, 1 RDE, 2 MMA, 3 DD), [2] adapt enable,
-                                                    [6:4] MU, [8] CR enable, [9] exchange detection enable
+                                                    [7:4] MU, signed step exponent from -4 (largest step) to
+                                                    7, a write of -8 to -5 is clamped to -4,
+                                                    [8] CR enable, [9] exchange detection enable
 0x301              PILOT       rw      32           [6:0] pilot period P, a write outside 8 to 64 is clamped
                                                     to that range
 0x302              CRGAIN      rw      0x0A01       [3:0] KP, [11:8] KI, the shifts of pe << 16 for the
@@ -166,6 +168,8 @@ other              none        none                 write ignored (acked), read 
 undefined, so every pilot that a frame uses must be written before traffic with frames. "spike" means 64 for
 the four main taps h(i,i,``MAIN``) and 0 for every other tap. Tap addresses at b = 16 x ``TAPS`` and above
 (0x290 to 0x2FF at ``TAPS`` = 9) are ignored on write and read 0. Bits outside the listed fields read 0.
+CTRL's MU is two's complement in four bits, so for example a write of 0xFFFFFFFF reads back 0x3F7 (MU -1), and
+0x3B4 (MU -5) reads back 0x3C4 (MU -4).
 
 STATUS counts each pilot position (at most one per window slot, for both polarizations together) after the
 first frame start, whether or not CR enable is set. Frame seen is set by the first valid window slot that

@@ -175,17 +175,30 @@ across the spine. The far half-sum crosses the spine, and the two are merged int
 
     tap = clamp((A + 2^18) >>> 19, -128, 127)
 
-MU is the step shift from CTRL, 0 to 7, and MU = 0 gives the largest step. The accumulator keeps 7 bits below
-the 20-bit accumulator (A >>> 7), so the step shift drops no gradient bits. A shift of the merged gradient
-before accumulation would instead floor it and bias every tap by about -0.5 LSB of the 20-bit accumulator per
-cycle. The clamp is needed because a saturated accumulator rounds to 128, which would wrap to -128 and hold
-the tap there.
+MU is CTRL's step exponent, a signed value from -4 to 7, so the merged gradient is shifted left by 0 to 11.
+MU = 7 gives the smallest step and MU = -4 the largest, which moves a tap by up to one LSB per cycle. The
+accumulator keeps 7 bits below the 20-bit accumulator (A >>> 7), so even the smallest step drops no gradient
+bits. A shift of the merged gradient before accumulation would instead floor it and bias every tap by about
+-0.5 LSB of the 20-bit accumulator per cycle. The clamp is needed because a saturated accumulator rounds to
+128, which would wrap to -128 and hold the tap there.
+
+The shift sits in the merge stage (c17), and the accumulate stage adds the shifted gradient as it is. Only
+the width of the added increment (21 bits, sign-extended to 28) depends on the step range, so the
+recurrence holds the same 27-bit add and saturation at every MU.
 
 The accumulators of input streams XI and XQ sit in the west half and those of YI and YQ in the east half.
 Each half holds a tap register for all taps and drives its two slices. For its own accumulators it loads the
-tap. For the far half's accumulators it holds a mirror that adds the tap's change, which is -1, 0 or +1,
-because the largest update (a magnitude of at most 256 shifted by at most 7, 2^15) is below one tap step (2^19). So 2 bits per
-tap cross the spine instead of 8. An RTL assertion holds every mirror equal to its tap.
+tap. For the far half's accumulators it holds a mirror that adds the tap's change, so 2 bits per tap cross
+the spine instead of 8. The change must be -1, 0 or +1 in every cycle. The partial gradients lie in
+[-62, 64], so the merged gradient lies in [-248, 256], and at MU = -4 the largest update is 256 << 11 = 2^19,
+exactly one tap step. For an update d with |d| <= 2^19,
+
+    floor((A + d + 2^18) / 2^19) - floor((A + 2^18) / 2^19)  lies in {-1, 0, +1}
+
+and the saturation and the clamp only shorten a change, so the tap never moves by more than one. This is
+why MU stops at -4. A CTRL write with MU from -8 to -5 is clamped to -4, because one more bit of shift
+would allow a change of 2 that the mirrors would lose. An RTL assertion holds every mirror equal to its
+tap, and a unit test of the model checks the bound at every MU.
 
 At a core reset the four main taps h(i,i,``MAIN``) hold 64 (A = 64 << 19) and every other tap 0. From all-zero
 taps every blind error would be zero and nothing would adapt.
@@ -209,7 +222,7 @@ Cycles  Level      Step                                                         
 12-13   slice      back-rotation and saturation                                         e_y at c13
 14-15   slice      gradient products and rounding                                       pg at c15
 16      top        half-sum beside each slice pair                                      c16
-17      top        crossing of the far half-sum, merge, step shift                      c17
+17      top        crossing of the far half-sum, merge, step shift by 7 - MU            c17
 18      top        accumulate and saturate, the only recurrence                         A at c18
 19      top        tap register in each half (load or mirror step)                      c19
 20      slice      slice tap register                                                   c20
@@ -382,9 +395,25 @@ R_MMA          2053          MMA radius of the PS-64QAM link
 ERR_SHIFT      0x0ABB        shifts 11 (CMA), 11 (RDE), 10 (MMA), 0 (DD)
 =============  ============  ===================================================
 
-The radii are those of the Maxwell-Boltzmann factor 0.02 of the model's link, and the gains and step shift
-are those with which the model's link acquires (see the model's convergence record), so that the design
-acquires from reset without any register write. A host with another shaping writes its own radii before traffic.
+The radii are those of the Maxwell-Boltzmann factor 0.02 of the model's link, and the gains are those with
+which the model's link acquires (see the model's convergence record), so that the design acquires from reset
+without any register write. A host with another shaping writes its own radii before traffic. The reset step
+stays MU 0, the largest step of the earlier step range, because a design left in CMA from reset keeps that
+step for good, and the misadjustment of the larger steps would stay in its error.
+
+A host acquires faster by stepping the gain down as it changes the mode. The model's acquisition run writes
+CTRL as follows, each write after the pipeline has drained, and reaches DD with the polarizations separated
+at rotations of 0 to 90 degrees (Model convergence record).
+
+============  ======  =====  =====================================================================
+Input cycle   Mode    MU     Purpose
+============  ======  =====  =====================================================================
+0             CMA     -4     pull the taps towards the polarization at up to one tap LSB per cycle
+500           CMA     -2     lower the misadjustment of the large step
+1500          MMA     -2     correct the phase and the remaining mixing
+2500          DD      -3     converge on the decisions
+3000          DD      -1     track with a small misadjustment
+============  ======  =====  =====================================================================
 
 Resets
 ------
@@ -720,16 +749,26 @@ exchanging the loops' pilots and the symbol output lanes (Exchanged polarization
 record shows the 90 degree and exchanged links locked with the sent X on ``sym_x*``, and no exchange
 declared at 0 degrees, and the cases rotation0 to rotation90 and exchange hold the same runs.
 
-The adaptation is slow. With MU = 0 a tap moves by at most 1/16 of its LSB per cycle, and the model's DD
-mode on a mild link has a time constant of a few thousand cycles, so a polarization rotation of 7 degrees is
-not fully removed within 4,000 cycles.
+The adaptation is slow (narrowed). With the earlier step range a tap moved by at most 1/16 of its LSB per
+cycle, and the 30 and 60 degree links did not separate within 4,000 input cycles. MU now reaches -4, one
+tap LSB per cycle, and the acquisition schedule of the Configuration section steps it down from CMA to DD.
+In the model's 4,000-cycle runs the 30 and 60 degree links reach DD with an MSE of 30 and 37 (SER 0.08
+and 0.12), against 15 for the unrotated link, whose own error fell from 23. What remains is the time that
+the blind modes need to separate a partly rotated link on this shaped constellation. The 4,000-cycle
+schedule gives them 2,500 input cycles, and the shorter schedules that fit in 1,500 cycles (CMA for 250 to
+600 cycles and DD from input cycle 700 to 1,100) did not separate these links in the model. Within
+the 1,500 cycles of the polarization cases the 30 and 60 degree links reach DD with an MSE of 66 and 111
+(SER 0.24 and 0.45), so these cases hold a link that is still separating rather than a clean DD result.
 
 Carrier loop bandwidth (closed). The fixed 12-bit shift of pe limited the loop to a few kilohertz of
 laser linewidth. The shift is now 16, the largest that the phase word holds, and the gain settings of the
 Loop gains table follow 100 kHz at pilot periods 8 to 64, with the setting for period 32 as the reset value.
 The Model convergence record shows the runs, and the linewidth case holds one at the reset gains.
 
-The adaptation limits the exchange detector's reach. At 30 and 60 degrees of rotation the equalizer
-separates the polarizations only over many thousands of cycles, so these links do not reach the DD error
-of an unrotated one within the model's runs. The detector then only decides which lane carries more of
-each polarization.
+The exchange detector at 30 and 60 degrees. The detector judges only which lane holds more of which
+polarization, and leaves the separation to the equalizer. At 30 degrees it declares no exchange, and at 60
+degrees it declares one after its first three windows, after which the equalizer separates the lanes
+in the exchanged order. In the 4,000-cycle runs both links end with the sent X on ``sym_x*`` and both
+carrier loops locked, at an RMS phase error of 3.4 degrees against 2.1 for the unrotated link. Near 45
+degrees either decision is right, but a decision taken while the lanes are still mixed is not revised once
+the equalizer has separated them, unless the pilots then show the lanes exchanged for three more windows.

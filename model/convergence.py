@@ -268,11 +268,12 @@ The figures are taken over the last {CASE_TAIL} input cycles of each case, which
 
 {cases}
 
-Within 1,500 cycles the unrotated, 90 degree and exchanged cases reach the DD error of the acquisition run,
-but the 30 and 60 degree cases do not. Their equalizer is still separating the polarizations when DD starts,
+Within 1,500 cycles the unrotated, 90 degree and exchanged cases reach an MSE of 14 to 23, near that of the
+acquisition run's DD part, but the 30 and 60 degree cases do not. Their equalizer is still separating the polarizations when DD starts,
 and DD then removes the rest only slowly, so their error is three to five times that of the unrotated case
 and a quarter to a half of their decisions are wrong. The 4,000-cycle runs above show the same links
-separated, and no schedule tried within 1,500 cycles did.
+separated. Shorter schedules that fit in 1,500 cycles, with CMA for 250 to 600 cycles and DD from input
+cycle 700 to 1,100, left these two links at an MSE of 70 to 160 in the model.
 """
 
 
