@@ -54,7 +54,7 @@ Back-rotated error e_y      6
 Partial gradient pg         8       [-62, 64]
 Phase                       28      unsigned, a full turn is 2^28
 Frequency F                 28      signed, phase units per symbol, positive when the received phase advances
-Phase detector output pe    13
+Phase detector output pe    13      within +-2040
 ==========================  ======  ================================================================
 
 The equalizer has a gain of two from the input levels to the z levels. With the main tap at 64 and a clean
@@ -175,17 +175,30 @@ across the spine. The far half-sum crosses the spine, and the two are merged int
 
     tap = clamp((A + 2^18) >>> 19, -128, 127)
 
-MU is the step shift from CTRL, 0 to 7, and MU = 0 gives the largest step. The accumulator keeps 7 bits below
-the 20-bit accumulator (A >>> 7), so the step shift drops no gradient bits. A shift of the merged gradient
-before accumulation would instead floor it and bias every tap by about -0.5 LSB of the 20-bit accumulator per
-cycle. The clamp is needed because a saturated accumulator rounds to 128, which would wrap to -128 and hold
-the tap there.
+MU is CTRL's step exponent, a signed value from -4 to 7, so the merged gradient is shifted left by 0 to 11.
+MU = 7 gives the smallest step and MU = -4 the largest, which moves a tap by up to one LSB per cycle. The
+accumulator keeps 7 bits below the 20-bit accumulator (A >>> 7), so even the smallest step drops no gradient
+bits. A shift of the merged gradient before accumulation would instead floor it and bias every tap by about
+-0.5 LSB of the 20-bit accumulator per cycle. The clamp is needed because a saturated accumulator rounds to
+128, which would wrap to -128 and hold the tap there.
+
+The shift sits in the merge stage (c17), and the accumulate stage adds the shifted gradient as it is. Only
+the width of the added increment (21 bits, sign-extended to 28) depends on the step range, so the
+recurrence holds the same 27-bit add and saturation at every MU.
 
 The accumulators of input streams XI and XQ sit in the west half and those of YI and YQ in the east half.
 Each half holds a tap register for all taps and drives its two slices. For its own accumulators it loads the
-tap. For the far half's accumulators it holds a mirror that adds the tap's change, which is -1, 0 or +1,
-because the largest update (a magnitude of at most 256 shifted by at most 7, 2^15) is below one tap step (2^19). So 2 bits per
-tap cross the spine instead of 8. An RTL assertion holds every mirror equal to its tap.
+tap. For the far half's accumulators it holds a mirror that adds the tap's change, so 2 bits per tap cross
+the spine instead of 8. The change must be -1, 0 or +1 in every cycle. The partial gradients lie in
+[-62, 64], so the merged gradient lies in [-248, 256], and at MU = -4 the largest update is 256 << 11 = 2^19,
+exactly one tap step. For an update d with |d| <= 2^19,
+
+    floor((A + d + 2^18) / 2^19) - floor((A + 2^18) / 2^19)  lies in {-1, 0, +1}
+
+and the saturation and the clamp only shorten a change, so the tap never moves by more than one. This is
+why MU stops at -4. A CTRL write with MU from -8 to -5 is clamped to -4, because one more bit of shift
+would allow a change of 2 that the mirrors would lose. An RTL assertion holds every mirror equal to its
+tap, and a unit test of the model checks the bound at every MU.
 
 At a core reset the four main taps h(i,i,``MAIN``) hold 64 (A = 64 << 19) and every other tap 0. From all-zero
 taps every blind error would be zero and nothing would adapt.
@@ -209,7 +222,7 @@ Cycles  Level      Step                                                         
 12-13   slice      back-rotation and saturation                                         e_y at c13
 14-15   slice      gradient products and rounding                                       pg at c15
 16      top        half-sum beside each slice pair                                      c16
-17      top        crossing of the far half-sum, merge, step shift                      c17
+17      top        crossing of the far half-sum, merge, step shift by 7 - MU            c17
 18      top        accumulate and saturate, the only recurrence                         A at c18
 19      top        tap register in each half (load or mirror step)                      c19
 20      slice      slice tap register                                                   c20
@@ -244,16 +257,19 @@ Pilot period P         Pilots in the first slots      Slice of each
 32                     slots 0, 8, 16, 24             0, 0, 0, 0
 =====================  ============================  ==========================
 
-Phase detector. For a pilot symbol in window slot m, the phase detector of each polarization forms
-pe = zQ * pI - zI * pQ from the z of the slice that carries it and the stored pilot (pI, pQ). z is in the
-slice's register in cycle m + 6, in the top's register in cycle m + 7, and pe is in its register in cycle
-m + 8. For a residual phase error theta, pe is about 8 (pI^2 + pQ^2) sin(theta).
+Phase detector. There is one carrier loop for each output lane of the equalizer, the X lane (outputs 0 and 1)
+and the Y lane (outputs 2 and 3). For a pilot symbol in window slot m, the phase detector of each lane forms
+pe = zQ * pI - zI * pQ from the lane's z in the slice that carries the pilot and the lane's pilot (pI, pQ).
+The X lane's pilot is the stored X pilot and the Y lane's the stored Y pilot, or the reverse while the
+exchange state E of the next section is 1, as E stands in cycle m + 6. z is in the slice's register in cycle
+m + 6, in the top's register in cycle m + 7, and pe is in its register in cycle m + 8. For a residual phase
+error theta, pe is about 8 (pI^2 + pQ^2) sin(theta).
 
 Loop filter. Each polarization has a frequency F, a phase base PB and a one-shot correction C, all reset to 0.
 At the clock edge that ends cycle u:
 
-* if a pe is in the pe register during cycle u, F <= F + ((pe <<< 12) >>> KI) (28 bits, wrapping) and
-  C <= (pe <<< 12) >>> KP, else C <= 0;
+* if a pe is in the pe register during cycle u, F <= F + ((pe <<< 16) >>> KI) (28 bits, wrapping) and
+  C <= (pe <<< 16) >>> KP, else C <= 0;
 * PB <= PB + (v(u-1) ? 4 * F : 0) + C, wrapping in 28 bits, with F and C as held during cycle u;
 * phi_k <= PB + k * F for k = 0 to 3, with PB and F as held during cycle u.
 
@@ -267,17 +283,94 @@ cos = round(255 * cos(2 pi idx / 256)) and sin = round(255 * sin(2 pi idx / 256)
 The phases reach the slices' phase registers for slot c in cycle c + 4 through the top's broadcast stages.
 Mode and adapt enable travel with the phase, so all four slices change mode on the same slot.
 
-Loop gains. One phase unit is 2 pi / 2^28 rad. With pilots of level +-5 (pI^2 + pQ^2 = 50) the proportional path
-corrects about 0.038 / 2^KP of a phase error per pilot, and the integral path adds about 1.23 / 2^KI of it
-per 32-symbol pilot interval. KP = 0 and KI = 11 give a damping of about 0.8, and the model locks within
-about 500 cycles from a 30 degree error (the Model convergence record).
+Loop gains. One phase unit is 2 pi / 2^28 rad. Since |pe| is at most 2040, pe <<< 16 stays within the signed
+28-bit phase word, and 16 is the largest shift that does. With pilots of level +-5 (pI^2 + pQ^2 = 50) the
+proportional path corrects about 0.61 / 2^KP of a phase error per pilot, and the integral path adds about
+0.61 P / 2^KI of it per pilot interval of P symbols.
+
+The loop is set to follow 100 kHz of combined laser linewidth at 5.9 GBd, which is Wiener phase noise of
+1.065e-4 rad^2 per symbol, together with a residual frequency offset of 1e-5 cycles per symbol (59 kHz).
+A pilot reaches the phase of slot m + 9, 36 symbols later, and the phase keeps drifting over that delay,
+so the proportional gain must fall as the pilots come closer together. The table gives the settings per
+pilot period. The reset value of CRGAIN holds the setting for periods 32 to 63, the reset period.
+
+===============  ====  ====  =====================  ==========================
+Pilot period P   KP    KI    Correction per pilot   Integral per interval
+===============  ====  ====  =====================  ==========================
+8 to 15          2     10    0.15                   0.0048 P / 8
+16 to 31         2     11    0.15                   0.0024 P / 8
+32 to 63         1     10    0.31                   0.0048 P / 8
+64               0     9     0.61                   0.0096 P / 8
+===============  ====  ====  =====================  ==========================
+
+The Model convergence record runs 100 kHz at P = 8, 16, 32 and 64 from the reset spikes through CMA, MMA and
+DD with these settings and shows no cycle slip. The phase error over 8-symbol blocks stays at about 5 degrees
+RMS at every period, against 2 to 4 degrees on the acquisition link with its own small phase noise, and the
+DD error stays above that link's. About 4 degrees of it is the drift of the phase over the loop's delay,
+which no gain setting removes. The gains scale with the pilot power, so
+a host that uses pilots of level +-7 (twice the power) sets KP and KI one higher than the table.
+
+Exchanged polarizations
+-----------------------
+
+Blind acquisition can converge with X and Y exchanged. A 90 degree polarization rotation passes the reset
+spikes unchanged, and the CMA, RDE and MMA errors, which see only the modulus, accept it. The pilots of one
+polarization then meet the data of the other, and neither loop could lock. The carrier recovery therefore
+watches the pilots and keeps an exchange state E. While E = 1, the X lane's loop uses the Y pilots and the
+Y lane's loop the X pilots, so both loops lock on the lanes as the equalizer holds them, and the symbol
+output registers exchange the lanes, so that ``sym_x*`` carries the sent X again. The slices' derotation and
+DD errors stay consistent, because each lane is still derotated by its own loop.
+
+Detector. For each pilot that it takes, the detector forms four products of a lane's z with a conjugated
+pilot, each as (re, im) = (zI pI + zQ pQ, zQ pI - zI pQ) in 13 bits. With a the X lane's pilot and b the Y
+lane's, as the phase detector uses them, they are q0 = zX a*, q1 = zX b*, q2 = zY b* and q3 = zY a*. The
+detector sums each product over a window of 16 pilots (17 bits, which cannot overflow). At the end of the
+window it takes the magnitude of each sum as mag(v) = max(|re|, |im|) + (min(|re|, |im|) >>> 1), and
+
+    own = mag(S0) + mag(S2),   other = mag(S1) + mag(S3)
+
+The window counts as exchanged when other > own + (own >>> 1). Three exchanged windows in a row toggle E, and
+a window that is not exchanged starts the count again. The sums are coherent over a window, so a phase
+error common to the window does not matter, and 16 pilots span at most 1,024 symbols, over which 100 kHz of
+linewidth moves the phase by about 0.3 rad RMS. With the lanes in place, the other pilots add up with random
+signs to about a third of own, and with the lanes exchanged the ratio is about the inverse. For example,
+in the acquisition run, and with 100 kHz of linewidth, the ratio other / own stays between 0.26 and 0.35,
+and with the link rotated by 90 degrees it is about 3 until E toggles.
+
+Timing. For the last pilot of a window in slot m, E toggles at the clock edge that ends cycle m + 12. A
+pilot in slot m' takes E from cycle m' + 6, its products are registered at the end of m' + 7 and added at
+the end of m' + 8. The edge that toggles E also clears the sums and the pilot count, and drops every pilot
+that is in the detector at that edge (slots m + 4 to m + 6), since those took the pilots before the toggle.
+The next window starts with the first pilot from slot m + 7 on. The symbols of slot c leave exchanged when E
+is 1 in cycle c + 6, the cycle in which the symbol registers take them.
+
+Control. The detector runs while both CR enable and exchange detection are set in CTRL. While either is 0,
+its sums, pilot count and window count are held at 0 and E keeps its value, so a host can freeze a decision
+by turning detection off. A core reset sets E to 0. STATUS bit 1 reads E.
+
+What the host sees while E = 1. The symbol bus carries the sent X on ``sym_x*`` and the sent Y on
+``sym_y*``. Everything else stays as the equalizer holds it: the taps of outputs 0 and 1 (XI and XQ) form
+the sent Y, those of outputs 2 and 3 the sent X, FREQ_X reads the loop on the X lane, which follows the
+sent Y, and FREQ_Y the reverse. The pilot memories are never exchanged.
+
+Choices and limits. Swapping the tap rows instead would leave nothing exchanged for the host to see, but it
+needs a multiplexer on all 144 accumulators, taps and mirrors, in the accumulator's recurrence, which is the
+tightest stage of the top. The correction here costs a lane swap of the pilot slice's z and of the pilots in
+front of the two loops, and a multiplexer in front of each of the 128 symbol registers. The detector reads
+the symbol registers and the stored pilots as they are, which gives the same sums in another order. The
+detector judges only which lane holds more of which polarization. It does not remove a partial rotation,
+which is the equalizer's work, and near 45 degrees either decision is right. A lane whose constellation is
+mirrored (I and Q of one polarization exchanged) is not detected. With pilots every 16 symbols the three
+windows take 192 valid input cycles, and in the model the exchange is declared about 200 input cycles
+after reset.
 
 Symbol output
 -------------
 
 Every valid window slot gives ``sym_valid`` = 1, ``sym_sof`` = the slot's sof flag, ``sym_xi[k*8 +: 8]`` = zXI
-of slice k, and likewise ``sym_xq``, ``sym_yi`` and ``sym_yq``. Invalid slots give ``sym_valid`` = 0, with
-the data held. The latency from the sample bus to the symbol bus is fixed, so gaps in ``smp_valid`` appear
+of slice k, and likewise ``sym_xq``, ``sym_yi`` and ``sym_yq``. While the exchange state is 1 (see Exchanged
+polarizations), ``sym_xi`` and ``sym_xq`` carry zYI and zYQ, and ``sym_yi`` and ``sym_yq`` carry zXI and zXQ.
+Invalid slots give ``sym_valid`` = 0, with the data held. The latency from the sample bus to the symbol bus is fixed, so gaps in ``smp_valid`` appear
 as the same gaps in ``sym_valid``. A window needs the input cycle after its aligned cycle, so the symbols of
 the last valid input cycle leave only when the next valid input arrives.
 
@@ -294,17 +387,33 @@ The registers that matter for adaptation have these reset values.
 =============  ============  ===================================================
 Register       Reset value   Setting
 =============  ============  ===================================================
-CTRL           0x104         CMA, adapt on, MU 0, carrier recovery on
+CTRL           0x304         CMA, adapt on, MU 0, carrier recovery on, exchange detection on
 PILOT          32            pilot period
-CRGAIN         0x0B00        KP 0, KI 11
+CRGAIN         0x0A01        KP 1, KI 10
 R2_CMA         3015          CMA radius of the PS-64QAM link
 R_MMA          2053          MMA radius of the PS-64QAM link
 ERR_SHIFT      0x0ABB        shifts 11 (CMA), 11 (RDE), 10 (MMA), 0 (DD)
 =============  ============  ===================================================
 
-The radii are those of the Maxwell-Boltzmann factor 0.02 of the model's link, and the gains and step shift
-are those with which the model's link acquires (see the model's convergence record), so that the design
-acquires from reset without any register write. A host with another shaping writes its own radii before traffic.
+The radii are those of the Maxwell-Boltzmann factor 0.02 of the model's link, and the gains are those with
+which the model's link acquires (see the model's convergence record), so that the design acquires from reset
+without any register write. A host with another shaping writes its own radii before traffic. The reset step
+stays MU 0, the largest step of the earlier step range, because a design left in CMA from reset keeps that
+step for good, and the misadjustment of the larger steps would stay in its error.
+
+A host acquires faster by stepping the gain down as it changes the mode. The model's acquisition run writes
+CTRL as follows, each write after the pipeline has drained, and reaches DD with the polarizations separated
+at rotations of 0 to 90 degrees (Model convergence record).
+
+============  ======  =====  =====================================================================
+Input cycle   Mode    MU     Purpose
+============  ======  =====  =====================================================================
+0             CMA     -4     pull the taps towards the polarization at up to one tap LSB per cycle
+500           CMA     -2     lower the misadjustment of the large step
+1500          MMA     -2     correct the phase and the remaining mixing
+2500          DD      -3     converge on the decisions
+3000          DD      -1     track with a small misadjustment
+============  ======  =====  =====================================================================
 
 Resets
 ------
@@ -320,8 +429,8 @@ The core leaves reset 67 core cycles after ``core_rst_n`` rises (or after a shor
 ring stops leave reset 7 ring cycles after ``ring_rst_n`` rises.
 
 Core reset alone. Every core register returns to its reset value: CTRL, PILOT and CRGAIN at the top,
-R2_CMA, R_MMA and ERR_SHIFT in each slice, the accumulators to the reset spikes, F, PB and C to 0, the
-history to zero, and the frame, pilot and symbol counters to 0. The pilot memories keep their contents.
+R2_CMA, R_MMA and ERR_SHIFT in each slice, the accumulators to the reset spikes, F, PB, C and the exchange
+state to 0, the history to zero, and the frame, pilot and symbol counters to 0. The pilot memories keep their contents.
 Pipeline contents are lost, pending tap updates and pilot corrections are dropped, and the first window
 after the reset is invalid. While the core reset is active, ``smp_valid`` is ignored, ``sym_valid`` is 0 and
 every ring access to a core register is refused. The ring keeps running. A transfer that a stop held for the
@@ -574,7 +683,15 @@ reset_restart       the default configuration from reset, restarted in the first
 resets              each reset alone in mid-traffic, with a ring access in the first cycle after it ends
 ring collisions     tap write against update, pilot write against pilot read, back-to-back accesses to
                     one stop, hop addressing of each slice with the other three unchanged
+rotation0,          acquisition from the reset spikes with the link rotated by 0, 30, 60 and 90 degrees,
+rotation30,         and with X and Y exchanged, through CMA, MMA and DD with pilots every 16 symbols:
+rotation60,         no exchange declared at 0 and 30 degrees, an exchange declared at 60 and 90
+rotation90,         degrees and for the exchange, with STATUS bit 1 read back at the end
+exchange
+linewidth           acquisition with 100 kHz of laser linewidth at the reset carrier gains
 ==================  ===============================================================================
+
+The cases of the last two rows are written by the model, and the testbench has no runs for them yet.
 
 Not checked by the model: the ring's frame timing, the handshake, refusals and resets other than a whole core
 reset. The interface document gives these outcomes, and the testbench checks them.
@@ -626,15 +743,32 @@ review finding or a failing test, named in its commit message.
 Open points
 -----------
 
-Blind acquisition can converge with X and Y exchanged. A 90 degree polarization rotation passes the reset
-spikes unchanged, and the CMA, RDE and MMA errors, which see only the modulus, accept it. The pilots of one
-polarization then meet the data of the other and the carrier recovery does not lock, which the pilots could
-detect. The present design neither detects nor corrects it. The Model convergence record shows the case.
+Exchanged polarizations (closed). Blind acquisition could converge with X and Y exchanged, and then neither
+carrier loop locked. The carrier recovery now detects the exchange from the pilots and corrects it by
+exchanging the loops' pilots and the symbol output lanes (Exchanged polarizations). The Model convergence
+record shows the 90 degree and exchanged links locked with the sent X on ``sym_x*``, and no exchange
+declared at 0 degrees, and the cases rotation0 to rotation90 and exchange hold the same runs.
 
-The adaptation is slow. With MU = 0 a tap moves by at most 1/16 of its LSB per cycle, and the model's DD
-mode on a mild link has a time constant of a few thousand cycles, so a polarization rotation of 7 degrees is
-not fully removed within 4,000 cycles.
+The adaptation is slow (narrowed). With the earlier step range a tap moved by at most 1/16 of its LSB per
+cycle, and the 30 and 60 degree links did not separate within 4,000 input cycles. MU now reaches -4, one
+tap LSB per cycle, and the acquisition schedule of the Configuration section steps it down from CMA to DD.
+In the model's 4,000-cycle runs the 30 and 60 degree links reach DD with an MSE of 30 and 37 (SER 0.08
+and 0.12), against 15 for the unrotated link, whose own error fell from 23. What remains is the time that
+the blind modes need to separate a partly rotated link on this shaped constellation. The 4,000-cycle
+schedule gives them 2,500 input cycles, and the shorter schedules that fit in 1,500 cycles (CMA for 250 to
+600 cycles and DD from input cycle 700 to 1,100) did not separate these links in the model. Within
+the 1,500 cycles of the polarization cases the 30 and 60 degree links reach DD with an MSE of 66 and 111
+(SER 0.24 and 0.45), so these cases hold a link that is still separating rather than a clean DD result.
 
-The carrier loop's bandwidth is limited by the fixed 12-bit shift of pe. Even with KP = 0 the proportional
-path corrects about 4% of the phase error per pilot at a period of 32, which follows a few kilohertz of laser
-linewidth at 5.9 GBd and not 100 kHz.
+Carrier loop bandwidth (closed). The fixed 12-bit shift of pe limited the loop to a few kilohertz of
+laser linewidth. The shift is now 16, the largest that the phase word holds, and the gain settings of the
+Loop gains table follow 100 kHz at pilot periods 8 to 64, with the setting for period 32 as the reset value.
+The Model convergence record shows the runs, and the linewidth case holds one at the reset gains.
+
+The exchange detector at 30 and 60 degrees. The detector judges only which lane holds more of which
+polarization, and leaves the separation to the equalizer. At 30 degrees it declares no exchange, and at 60
+degrees it declares one after its first three windows, after which the equalizer separates the lanes
+in the exchanged order. In the 4,000-cycle runs both links end with the sent X on ``sym_x*`` and both
+carrier loops locked, at an RMS phase error of 3.4 degrees against 2.1 for the unrotated link. Near 45
+degrees either decision is right, but a decision taken while the lanes are still mixed is not revised once
+the equalizer has separated them, unless the pilots then show the lanes exchanged for three more windows.

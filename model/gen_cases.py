@@ -1,6 +1,7 @@
 """Writes the testbench cases into tests/cases from fixed seeds."""
 
 import argparse
+import math
 import os
 
 import numpy as np
@@ -8,6 +9,8 @@ import numpy as np
 from . import channel
 from . import equalizer as eqm
 from .arith import MODE_CMA, MODE_DD, MODE_MMA, MODE_RDE
+
+MODE_NAMES = {MODE_CMA: "CMA", MODE_RDE: "RDE", MODE_MMA: "MMA", MODE_DD: "DD"}
 from .session import Session, recommended_setup
 
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -28,29 +31,48 @@ def pilot_frames(seed, period, length, first_cycle, levels=(5,)):
                           pilots_y=channel.pilot_table(rng, count, levels))
 
 
-# acquisition from the reset spikes
+# acquisition from the reset spikes, as (input cycle, mode, MU) of each CTRL write
+# CMA starts with the largest step to pull the taps towards the polarization quickly, and every later mode
+# takes a smaller one, so that the misadjustment of a large step does not stay in the DD error.
 ACQUISITION_CYCLES = 4000
-ACQUISITION_SCHEDULE = ((0, MODE_CMA), (1500, MODE_MMA), (2500, MODE_DD))
+ACQUISITION_SCHEDULE = ((0, MODE_CMA, -4), (500, MODE_CMA, -2), (1500, MODE_MMA, -2), (2500, MODE_DD, -3),
+                        (3000, MODE_DD, -1))
+
+# The earlier design's largest step was MU 0, which it used in every mode.
+EARLIER_SCHEDULE = ((0, MODE_CMA, 0), (1500, MODE_MMA, 0), (2500, MODE_DD, 0))
 
 
-def acquisition(link=None, seed=11, taps=9):
+def run_schedule(session, schedule, cycles, sof, total, detect=1):
+    for number, (start, mode, mu) in enumerate(schedule):
+        if start:
+            session.write_ctrl(mode, 1, mu, 1, detect)
+        stop = schedule[number + 1][0] if number + 1 < len(schedule) else total
+        session.run(cycles, sof, start, stop)
+
+
+def schedule_text(schedule):
+    steps = ["%s with MU %d" % (MODE_NAMES[schedule[0][1]], schedule[0][2])]
+    for start, mode, mu in schedule[1:]:
+        steps.append("%s with MU %d from input cycle %d" % (MODE_NAMES[mode], mu, start))
+    return ", ".join(steps)
+
+
+def acquisition(link=None, seed=11, taps=9, period=32, earlier=False):
     link = link or channel.Link()
-    frames = pilot_frames(seed + 1, 32, 1024, 3)
+    frames = pilot_frames(seed + 1, period, 1024, 3)
     cycles, sof, tx_x, tx_y = link_block(seed, ACQUISITION_CYCLES, link, frames)
     session = Session(taps=taps)
-    recommended_setup(session, link, frames, mode=MODE_CMA, mu=0)
-    for number, (start, mode) in enumerate(ACQUISITION_SCHEDULE):
-        if start:
-            session.write_ctrl(mode, 1, 0, 1)
-        stop = ACQUISITION_SCHEDULE[number + 1][0] if number + 1 < len(ACQUISITION_SCHEDULE) else ACQUISITION_CYCLES
-        session.run(cycles, sof, start, stop)
-    text = ("Acquisition from the reset spikes: CMA, then MMA from input cycle 1500 and DD from 2500,\n"
-            "step shift 0, pilots every 32 symbols in 1024-symbol frames, carrier gains KP 0 and KI 11.")
+    schedule = EARLIER_SCHEDULE if earlier else ACQUISITION_SCHEDULE
+    recommended_setup(session, link, frames, mode=MODE_CMA, mu=schedule[0][2])
+    run_schedule(session, schedule, cycles, sof, ACQUISITION_CYCLES)
+    kp, ki = eqm.carrier_gains(period)
+    text = ("Acquisition from the reset spikes: %s,\n"
+            "pilots every 32 symbols in 1024-symbol frames, carrier gains KP %d and KI %d."
+            % (schedule_text(schedule), kp, ki))
     return session, text, (tx_x, tx_y)
 
 
 # The carrier offset turns the phase 3.2 times over the run, so that every entry of the cosine table is used.
-# KI 10 pulls the loop in from F = 0 within about 1000 input cycles, against about 1250 with KI 11.
 def case_workload():
     link = channel.Link(rotation=0.1, phase=-0.4, frequency=2e-4)
     warmup, _, _ = acquisition(link, seed=21)
@@ -63,11 +85,12 @@ def case_workload():
     for b, value in enumerate(converged):
         if value != reset_taps[b]:
             session.write(0, eqm.ADDR_TAP + b, value & 0xFF)
-    recommended_setup(session, link, frames, mode=MODE_DD, mu=1, ki=10)
+    recommended_setup(session, link, frames, mode=MODE_DD, mu=1)
     session.run(cycles, sof, 0, len(cycles))
     text = ("Sustained workload, a valid input every cycle, DD with step shift 1 from taps converged on the same\n"
             "link and written through the ring. A carrier offset of 2e-4 cycles per symbol turns the phase 3.2\n"
-            "times over the run, and with KI 10 the pilots lock it from F = 0 within about 1000 input cycles.")
+            "times over the run, and with the gains for period 32 the pilots lock it from F = 0 within the\n"
+            "first 250 input cycles.")
     return session, text
 
 
@@ -234,6 +257,93 @@ def case_tap_sweep_down():
     return session, text
 
 
+# Polarization states from the reset spikes. Pilots every 16 symbols in 256-symbol frames keep the detector's
+# windows short (64 input cycles) and the pilot memory writes few.
+POLARIZATION_CYCLES = 1500
+POLARIZATION_SCHEDULE = ((0, MODE_CMA, -4), (400, MODE_MMA, -3), (700, MODE_DD, -3), (1200, MODE_DD, -1))
+
+# The earlier cases ran 800 input cycles at MU 0.
+EARLIER_POLARIZATION_CYCLES = 800
+EARLIER_POLARIZATION_SCHEDULE = ((0, MODE_CMA, 0), (300, MODE_MMA, 0), (500, MODE_DD, 0))
+
+
+def polarization_run(settings, seed, earlier=False):
+    link = channel.Link(**settings)
+    total = EARLIER_POLARIZATION_CYCLES if earlier else POLARIZATION_CYCLES
+    schedule = EARLIER_POLARIZATION_SCHEDULE if earlier else POLARIZATION_SCHEDULE
+    frames = pilot_frames(seed + 1, 16, 256, 3)
+    cycles, sof, tx_x, tx_y = link_block(seed, total, link, frames)
+    session = Session()
+    recommended_setup(session, link, frames, mode=MODE_CMA, mu=schedule[0][2])
+    run_schedule(session, schedule, cycles, sof, total)
+    return session, (tx_x, tx_y)
+
+
+def polarization_case(settings, seed):
+    return polarization_run(settings, seed)[0]
+
+
+def polarization_text(state, outcome):
+    return ("Acquisition from the reset spikes on the acquisition link %s: %s,\n"
+            "pilots every 16 symbols in 256-symbol frames, gains for period 16.\n%s"
+            % (state, schedule_text(POLARIZATION_SCHEDULE), outcome))
+
+
+def case_rotation0():
+    session = polarization_case(dict(rotation=0.0), 121)
+    return session, polarization_text(
+        "without polarization rotation", "No exchange may be declared: STATUS bit 1 reads 0 at the end.")
+
+
+def case_rotation30():
+    session = polarization_case(dict(rotation=math.radians(30)), 131)
+    return session, polarization_text(
+        "rotated by 30 degrees", "No exchange is declared. The equalizer does not separate the polarizations\n"
+        "fully within the case.")
+
+
+def case_rotation60():
+    session = polarization_case(dict(rotation=math.radians(60)), 141)
+    return session, polarization_text(
+        "rotated by 60 degrees", "The exchange is declared near input cycle 200. The equalizer does not\n"
+        "separate the polarizations fully within the case.")
+
+
+def case_rotation90():
+    session = polarization_case(dict(rotation=math.radians(90)), 151)
+    return session, polarization_text(
+        "rotated by 90 degrees", "The exchange is declared near input cycle 200, and both loops lock.")
+
+
+def case_exchange():
+    session = polarization_case(dict(rotation=0.0, exchange=True), 161)
+    return session, polarization_text(
+        "with X and Y exchanged", "The exchange is declared near input cycle 200, and both loops lock.")
+
+
+# Combined laser linewidth of 100 kHz at 5.9 GBd, as Wiener phase noise in rad^2 per symbol
+LINEWIDTH_100K = 2 * math.pi * 100e3 / 5.9e9
+LINEWIDTH_CYCLES = 1200
+
+
+def case_linewidth():
+    link = channel.Link(linewidth=LINEWIDTH_100K)
+    frames = pilot_frames(172, 32, 1024, 3)
+    cycles, sof, _, _ = link_block(171, LINEWIDTH_CYCLES, link, frames)
+    session = Session()
+    recommended_setup(session, link, frames, mode=MODE_CMA, mu=0, gains=False)
+    schedule = ((0, MODE_CMA), (400, MODE_MMA), (700, MODE_DD))
+    for number, (start, mode) in enumerate(schedule):
+        if start:
+            session.write_ctrl(mode, 1, 0, 1)
+        stop = schedule[number + 1][0] if number + 1 < len(schedule) else LINEWIDTH_CYCLES
+        session.run(cycles, sof, start, stop)
+    text = ("Acquisition on the acquisition link with 100 kHz of combined laser linewidth (Wiener phase noise of\n"
+            "1.065e-4 rad^2 per symbol): CMA, MMA from input cycle 400 and DD from 700, pilots every 32 symbols,\n"
+            "carrier gains at their reset values (CRGAIN is not written).")
+    return session, text
+
+
 def case_reset_restart():
     link = channel.Link(phase=0.0, frequency=0.0, linewidth=0.0)
     cycles, sof, _, _ = link_block(101, 1000, link, None)
@@ -257,6 +367,12 @@ CASES = {
     "tap_sweep_up": case_tap_sweep_up,
     "tap_sweep_down": case_tap_sweep_down,
     "reset_restart": case_reset_restart,
+    "rotation0": case_rotation0,
+    "rotation30": case_rotation30,
+    "rotation60": case_rotation60,
+    "rotation90": case_rotation90,
+    "exchange": case_exchange,
+    "linewidth": case_linewidth,
 }
 
 

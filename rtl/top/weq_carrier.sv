@@ -4,7 +4,8 @@
 // as soon as it is known, so that the pilot levels are ready when the slot's z arrives at m + 7. Each
 // polarization's loop turns the pilot's phase error into the phases of the next slots, and the cosine
 // table gives each slice the cos and sin of its own symbol, registered with the mode and adapt enable so
-// that all four slices switch on the same slot. The ring reaches the pilot SRAMs through the same block.
+// that all four slices switch on the same slot. The exchange detector decides which pilot sequence each
+// output lane's loop uses. The ring reaches the pilot SRAMs through the same block.
 module weq_carrier
   import weq_pkg::*;
 (
@@ -16,6 +17,7 @@ module weq_carrier
   input  logic [4*32-1:0]    z,
 
   input  logic               cfg_cr_en,
+  input  logic               cfg_detect,
   input  logic [3:0]         cfg_kp,
   input  logic [3:0]         cfg_ki,
   input  logic [6:0]         cfg_period,
@@ -37,7 +39,8 @@ module weq_carrier
   output logic [PH_W-1:0]    freq_x,
   output logic [PH_W-1:0]    freq_y,
   output logic [15:0]        pilot_count,
-  output logic               frame_seen
+  output logic               frame_seen,
+  output logic               exchanged
 );
 
   // pilot positions, slot m at m + 3
@@ -129,9 +132,46 @@ module weq_carrier
   end
 
   // z of the pilot's slice, each slice's word is {yq, yi, xq, xi}
+  // The symbol registers took the slot's z with the lanes exchanged if the state was set a cycle earlier.
+  // Their X part then holds the lane that carries the sent X either way, so it always meets the X pilot.
+  // Each loop follows its own lane, which it finds in the other part while the lanes are exchanged.
+  logic z_exchanged;
   logic [31:0] z_pilot;
+  logic [15:0] z_lane_x;
+  logic [15:0] z_lane_y;
+  logic [7:0] pilot_lane_x;
+  logic [7:0] pilot_lane_y;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      z_exchanged <= 1'b0;
+    end else begin
+      z_exchanged <= exchanged;
+    end
+  end
 
   assign z_pilot = z[slice_d[7]*32 +: 32];
+  assign z_lane_x = z_exchanged ? z_pilot[31:16] : z_pilot[15:0];
+  assign z_lane_y = z_exchanged ? z_pilot[15:0] : z_pilot[31:16];
+  assign pilot_lane_x = z_exchanged ? pilot_y_7 : pilot_x_7;
+  assign pilot_lane_y = z_exchanged ? pilot_x_7 : pilot_y_7;
+
+  // exchange detector
+  weq_exchange_detect u_exchange (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(cfg_cr_en & cfg_detect),
+    .pilot_valid(hit_d[6]),
+    .x_i(z_pilot[7:0]),
+    .x_q(z_pilot[15:8]),
+    .y_i(z_pilot[23:16]),
+    .y_q(z_pilot[31:24]),
+    .pilot_x_i(pilot_x_7[3:0]),
+    .pilot_x_q(pilot_x_7[7:4]),
+    .pilot_y_i(pilot_y_7[3:0]),
+    .pilot_y_q(pilot_y_7[7:4]),
+    .exchanged(exchanged)
+  );
 
   // phase loops, symbol phase indexes of slot c at c + 2
   logic [4*8-1:0] index_x;
@@ -145,10 +185,10 @@ module weq_carrier
     .ki(cfg_ki),
     .slot_valid(slot_valid),
     .pilot_valid(hit_d[7]),
-    .z_i(z_pilot[7:0]),
-    .z_q(z_pilot[15:8]),
-    .pilot_i(pilot_x_7[3:0]),
-    .pilot_q(pilot_x_7[7:4]),
+    .z_i(z_lane_x[7:0]),
+    .z_q(z_lane_x[15:8]),
+    .pilot_i(pilot_lane_x[3:0]),
+    .pilot_q(pilot_lane_x[7:4]),
     .phase_index(index_x),
     .freq(freq_x)
   );
@@ -161,10 +201,10 @@ module weq_carrier
     .ki(cfg_ki),
     .slot_valid(slot_valid),
     .pilot_valid(hit_d[7]),
-    .z_i(z_pilot[23:16]),
-    .z_q(z_pilot[31:24]),
-    .pilot_i(pilot_y_7[3:0]),
-    .pilot_q(pilot_y_7[7:4]),
+    .z_i(z_lane_y[7:0]),
+    .z_q(z_lane_y[15:8]),
+    .pilot_i(pilot_lane_y[3:0]),
+    .pilot_q(pilot_lane_y[7:4]),
     .phase_index(index_y),
     .freq(freq_y)
   );
