@@ -191,8 +191,7 @@ dict for {inst pins} $macro_clock_pins {
 # clock port and the east slices on one leaf at the far end of the spine, so
 # the west slices' registers were clocked some 13 ps before the east ones
 # and 21 ps before the spine registers that face them. The four pins are
-# therefore taken off their leaves and driven by one buffer at their centre,
-# from the lowest tree net that all four shared.
+# therefore taken off their leaves and driven through a symmetric branch.
 proc tree_nets_above {net} {
     set nets {}
     while {$net ne "NULL"} {
@@ -339,6 +338,93 @@ if {[llength $early_clock_pins]} {
     set_dont_touch [get_cells clkbuf_early_*]
     puts [format "clock_tree: early branch of %d repeaters over %.1f um and %d leaves" $repeaters $distance $groups]
 }
+
+# Clock buffers on stripes
+# A clock buffer draws more current than any other cell. At 66% the tree put
+# some beside a register file's halo, where the rails are fed from one side
+# only, and one of them dropped 7.5 mV there. Every buffer of the trees moves
+# to the nearest pair of M5 stripes in its row, where its rails meet the
+# grid, and is fixed there before legalization.
+proc stripe_centres {net} {
+    set width [dbu [dict get $::stripe_m5 width]]
+    set centres {}
+    foreach swire [[[block] findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+            if {[$wire xMax] - [$wire xMin] != $width} continue
+            lappend centres [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+        }
+    }
+    return $centres
+}
+
+proc row_holds {x0 x1 y} {
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set power_stripes [stripe_centres VDD]
+set ground_stripes [stripe_centres VSS]
+set pitch [dbu [dict get $stripe_m5 pitch]]
+set site [[[lindex [[block] getRows] 0] getSite] getWidth]
+set core_x [[[block] getCoreArea] xMin]
+# Cells that legalization will not move, such as taps and row ends
+set taken {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set moved 0
+foreach inst [[block] getInsts] {
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output [$iterm getNet]
+        }
+    }
+    if {$output eq "" || [$output getSigType] ne "CLOCK" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set y [$box yMin]
+    lassign [centre_of $box] x
+
+    # Pairs of a power and a ground stripe in this row, nearest first
+    set pairs {}
+    foreach power $power_stripes {
+        lassign $power power_x bottom top
+        if {$bottom > $y || $top < [$box yMax]} continue
+        foreach ground $ground_stripes {
+            lassign $ground ground_x bottom top
+            if {$bottom > $y || $top < [$box yMax] || abs($ground_x - $power_x) >= $pitch / 2} continue
+            set centre [expr {($power_x + $ground_x) / 2}]
+            lappend pairs [list [expr {abs($centre - $x)}] $centre]
+        }
+    }
+    foreach pair [lsort -real -index 0 $pairs] {
+        set x0 [expr {$core_x + (([lindex $pair 1] - $width / 2 - $core_x) / $site) * $site}]
+        set x1 [expr {$x0 + $width}]
+        if {![row_holds $x0 $x1 $y]} continue
+        set clear 1
+        foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+            if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+                set clear 0
+            }
+        }
+        if {!$clear} continue
+        dict lappend taken $y [list $x0 $x1]
+        $inst setLocation $x0 $y
+        $inst setPlacementStatus FIRM
+        incr moved
+        break
+    }
+}
+puts "clock_tree: $moved clock buffers fixed on stripe pairs"
 
 # Port budgets follow the tree
 estimate_parasitics -placement
