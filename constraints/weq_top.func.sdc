@@ -57,11 +57,11 @@ set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
-foreach index {8 17 26 35 51} {
+foreach index {8 17 26 35 52} {
     lappend ring_scan_in "scan_in\[$index\]"
     lappend ring_scan_out "scan_out\[$index\]"
 }
-for {set index 0} {$index < 52} {incr index} {
+for {set index 0} {$index < 53} {incr index} {
     if {"scan_in\[$index\]" ni $ring_scan_in} {
         lappend core_scan_in "scan_in\[$index\]"
         lappend core_scan_out "scan_out\[$index\]"

@@ -60,11 +60,11 @@ set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 set supply_pin_layer M9
 
-# Scan: pins 0 to 35 carry the slices' chains, 36 to 50 the top's core
-# chains and 51 its ring chain.
+# Scan: pins 0 to 35 carry the slices' chains, 36 to 51 the top's core
+# chains and 52 its ring chain.
 set core_chain_base 36
-set core_chains 15
-set ring_chain 51
+set core_chains 16
+set ring_chain 52
 set max_chain_length 1000
 set max_chain_spread 0.10
 set scan_flops {

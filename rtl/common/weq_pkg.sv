@@ -23,7 +23,7 @@ package weq_pkg;
 
   // scan chains
   localparam int SLICE_CHAINS = 9;
-  localparam int TOP_CHAINS = 16;
+  localparam int TOP_CHAINS = 17;
   localparam int SCAN_CHAINS = 4 * SLICE_CHAINS + TOP_CHAINS;
 
 endpackage
