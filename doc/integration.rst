@@ -120,15 +120,43 @@ block. The specification's Timing budgets section derives both.
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its supply pins are the M9 stripes of a mesh
-over the whole die (M9 and M8 stripes 1.6 um wide at a 21.6 um pitch). The mesh reaches the spine's M5 and
-M6 stripes and, through M7 straps, the M6 supply pins of each slice. The chip feeds the mesh from bump sites
-above it, and the IR analysis takes those sites as its power sources.
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its supply pins are the M9 straps of a mesh
+over the whole die. The M9 straps run north to south and the M8 straps east to west, both 2 um wide, with
+one VSS and one VDD strap in every 10.8 um. The mesh reaches the spine's M5 and M6 stripes and, through M7
+straps, the M6 supply pins of each slice.
 
 Static IR drop is held to 3% per rail from the bump sites to the cells, 2.2% in the top and 0.8% in each
-slice. Any drop that the chip adds above the bump sites is outside this budget. The IR analysis counts
-1.5 mW for each of the sixteen register files and 1.0 mW for each of the two pilot memories. The block's
-own power has not been measured yet.
+slice. Any drop that the chip adds above the bump sites, in the bumps and the package, is outside this
+budget. The IR analysis counts 1.5 mW for each of the sixteen register files and 1.0 mW for each of the two
+pilot memories. Sign-off's power check reads 291.2 mW for the testbench's workload at the typical corner,
+246.8 mW of it in the four slices.
+
+The IR analysis assumes that the chip's package has flip-chip bumps right over the block, and it takes
+their sites as its power sources. ``scripts/bump_sites.py`` places the sites from the die size and the M9
+strap positions and writes them into the top's sign-off configuration. A VDD bump sits on every fourth VDD
+strap. The VSS bumps sit on the VSS straps between those columns and half a bump pitch higher, so the two
+arrays interleave and each VSS bump lies amid four VDD bumps. A bump feeds its strap at three points, at its
+centre and 5 um above and below it. Sign-off takes each point as a 2 x 2 um contact, so the three stand for
+a pad about 12 um long on the 2 um strap under it. These sites are an assumption about the chip's package.
+The chip team must keep to them, or give its own bump map for a new analysis.
+
+=========================  =====================================================================
+Figure                     Value
+=========================  =====================================================================
+Bump pitch                 43.2 um per rail, in both directions
+VDD bumps                  48, in 8 columns of 6, the first at (7.4, 21.6) um
+VSS bumps                  40, in 8 columns of 5, the first at (25.6, 43.2) um
+Feed points                3 per bump, 5 um apart along the M9 strap, each 2 x 2 um
+Current per rail           416 mA (291.2 mW at 0.7 V)
+Current per VDD bump       8.7 mA on average, 21.0 mA at most (at (180.2, 194.4) um, over
+                           ``u_slice1``)
+Current per VSS bump       10.4 mA on average, 19.5 mA at most (at (328.0, 43.2) um, over
+                           ``u_slice3``)
+=========================  =====================================================================
+
+The figures are those of the top's third whole sign-off run, on the main build of commit 55d374d (Top
+sign-off record). The average current is the rail's current over its bumps. The largest is the sum of the
+IR analysis's branch currents that leave the feed points of one bump.
 
 Scan and test modes
 -------------------
