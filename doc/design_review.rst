@@ -4,8 +4,8 @@ Design review
 The architecture was reviewed against the requirements before any design work, by reviewers who had no
 part in it. They worked concrete cases through the plan and reported only faults they could show. A second
 reading of the plan later added cases 14 to 18. The table keeps each failing case, its severity, the fix (or
-the reason for none), and the test or run that covers it. "Planned" marks a test or run that does not exist
-yet. The bench runs are listed in ``tb/README.rst`` and the flow runs in ``runs/``.
+the reason for none), and the test or run that covers it. The bench runs are described in the testbench's
+README, and the flow and sign-off runs in the records that the table of runs lists.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,9 @@ yet. The bench runs are listed in ``tb/README.rst`` and the flow runs in ``runs/
      - The first slice outline (172.8 x 86.4 um) came to 74% utilization after the plan's own 1.15 growth.
      - high
      - 184.1 x 92.1 um from (78,000 x 0.12 x 1.15 + 409) / 0.66, reset from the first synthesis.
-     - Floorplan check script at placement (planned after routing too).
+     - Floorplan and scan check at placement, in CI (Floorplan and scan check record). It does not read
+       the routed layout. The routed slice stands at 62.7% in the main build of commit e659a51 (Last misses
+       record).
    * - 3
      - The four slices are one netlist without a parameter, so a ring write to one slice reached all four
        and a read got four responses.
@@ -41,13 +43,15 @@ yet. The bench runs are listed in ``tb/README.rst`` and the flow runs in ``runs/
      - medium
      - The far half keeps a mirror of each tap, stepped by a 2-bit change. This is exact because one update
        is smaller than one tap step. The spine is 75 um for about 2,070 signals.
-     - RTL assertion on every mirror; bit-exact symbols of the east slices in every bench run; top global
-       route with no overflow (planned).
+     - RTL assertion on every mirror; bit-exact symbols of the east slices in every bench run; the top's
+       global route with no overflow, with 2,724 nets across the middle of the spine on 57% of the M2
+       tracks, 69% of M4 and 57% of M6 (Top to GDS record).
    * - 5
      - Top chains of about 3,000 flops against slice chains of about 900 broke the 10% balance.
      - low
      - Core chains of at most 1,000 flops, balanced within 10% at each level, ring chains apart.
-     - Floorplan and scan check script; scan shift simulation through every chain (planned).
+     - Floorplan and scan check, in CI (Floorplan and scan check record); scan shift simulation through
+       every chain of both placed levels, in CI (Reset and scan shift record).
    * - 6
      - A saturated accumulator rounds to 128, which wraps to -128, and the loop then holds the tap there.
      - high
@@ -71,7 +75,8 @@ yet. The bench runs are listed in ``tb/README.rst`` and the flow runs in ``runs/
        unable to state its targets.
      - high as reported
      - No change to the limits. The ECO's mode constraints state 100 ps and 10 ps, which sign-off judges.
-     - Script that checks the ECO constraints state both values (planned with the ECO).
+     - A project script that checks that the ECO's mode constraints state both values is part of the ECO
+       revision and is not yet run.
    * - 10
      - The error was saturated to 6 bits before its rotation back, so (-32, -32) at 45 degrees became
        (0, -45.25), which wraps to +19 and updates taps with the wrong sign.
@@ -85,21 +90,26 @@ yet. The bench runs are listed in ``tb/README.rst`` and the flow runs in ``runs/
      - high
      - 20 ps skew budget between facing register groups, and the remaining padding inside the slices through
        their port minimum delays.
-     - Flat timing across the hierarchy at FF and the hold-buffer area script (planned).
+     - Flat timing across the hierarchy at SS and FF (``make flat-timing``). On the main build of commit
+       55d374d it read at most 11.2 ps between facing groups at FF, but 21.5 ps at SS, which stands in the
+       pending list (Top sign-off record, Third whole run). The flow's routed steps print the hold
+       buffers' share of cell area (2.77% in the slice and 0.94% at the top in the main build of commit
+       e659a51, Last misses record), and no script fails on the 7% limit.
    * - 12
      - With SDFHx1 flops the stage budget is about 510 ps, and the accumulate stage (crossing, shift, merge,
        20-bit add, saturate) came to about 610 ps in a recurrence.
      - medium
      - Crossing, merge and shift in their own stage, the accumulation alone in the recurrence. The loop is
        20 of 24 cycles.
-     - Placed timing at SS on the accumulator paths (``runs/``).
+     - Placed timing at SS on the accumulator paths (Trial placement record); setup at SS in the top's
+       whole sign-off runs (Top sign-off record).
    * - 13
      - The cell ceilings let synthesis pass up to 234,000 cells in a slice, past the sign-off command's
        capacity, and the top's own flops may exceed its estimate.
      - medium
      - No change to the ceilings. TAPS is set from the first synthesis, and each level stays under about
        110,000 cells.
-     - First synthesis report of cells per level (``runs/``).
+     - First synthesis report of cells per level (Trial placement record).
    * - 14
      - Blind acquisition can lock with X and Y exchanged. A 90 degree polarization rotation passes the reset
        spikes, the modulus-only errors accept it, and the X carrier loop then compares Y data with X pilots.
@@ -119,10 +129,11 @@ yet. The bench runs are listed in ``tb/README.rst`` and the flow runs in ``runs/
        ECO than 4% of the instances can fix.
      - high
      - Built in the flow: hold is repaired 10 ps beyond the constraints, scan paths included, and data
-       slews are held under 95 ps. The count of paths that fail the ECO rules, against 4% of the
-       instances, is not made yet.
-     - Planned with the first routed base: a count of the paths that fail 10 ps of hold uncertainty or
-       100 ps of slew, against 4% of the instances (specification, Timing budgets).
+       slews are held under 95 ps. The paths that would fail the ECO's rules are counted on each finished
+       level against 4% of its instances.
+     - ECO path count (``make eco-room``). On the main build of commit 55d374d it counted one slice
+       endpoint (hold -0.8 ps at FF with 10 ps of uncertainty) and no top pin over 100 ps (Top sign-off
+       record, Third whole run).
    * - 17
      - The symbol outputs have no clock latency budget. With the clock entering in the west and the symbol
        registers 384 um away, latency leaves the 340 ps output delay short, and the same latency threatens
