@@ -23,7 +23,7 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the test enable of clock gates; the slice has no clock gate yet, so the port is kept for the pin list and reads nothing"
+reason = "the test enable that clock-gate cells take in shift mode, kept in the slice's pin list so that the slice's ports match the top's scan plan; the slice has no clock gate, so nothing reads it"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
