@@ -103,7 +103,9 @@ Ports                            Clock       Functional max          Shift max  
 ``sym_*``                        core_clk    340 ps output           340 ps output           0
 ``ring_in_*``                    ring_clk    4 ns input              2 ns input              0
 ``ring_out_*``                   ring_clk    4 ns output             2 ns output             0
-``scan_in``, ``scan_out``        either      hold only               2 ns                    0
+``scan_in``                      either      100 ps input (core      2 ns                    0
+                                             chains), 4 ns (ring)
+``scan_out``                     either      hold only               2 ns                    0
 ``core_rst_n``, ``ring_rst_n``   none        678 ps to the first     678 ps                  no hold
                                              synchronizer stage                              check
 ``scan_en``, ``test_mode``       none        held at 0               held at 1               static
