@@ -137,10 +137,9 @@ The IR analysis assumes that the chip's package has flip-chip bumps right over t
 their sites as its power sources. ``scripts/bump_sites.py`` places the sites from the die size and the M9
 strap positions and writes them into the top's sign-off configuration. A VDD bump sits on every fourth VDD
 strap. The VSS bumps sit on the VSS straps between those columns and half a bump pitch higher, so the two
-arrays interleave and each VSS bump lies amid four VDD bumps. A bump feeds its strap at three points, at its
-centre and 5 um above and below it. Sign-off takes each point as a 2 x 2 um contact, so the three stand for
-a pad about 12 um long on the 2 um strap under it. These sites are an assumption about the chip's package.
-The chip team must keep to them, or give its own bump map for a new analysis.
+arrays interleave. Each bump feeds the M9 strap under its pad at three points along the strap. These sites
+are an assumption about the chip's package. The chip team must keep to them, or give its own bump map for a
+new analysis.
 
 =========================  =====================================================================
 Figure                     Value
@@ -148,7 +147,8 @@ Figure                     Value
 Bump pitch                 43.2 um per rail, in both directions
 VDD bumps                  48, in 8 columns of 6, the first at (7.4, 21.6) um
 VSS bumps                  40, in 8 columns of 5, the first at (25.6, 43.2) um
-Feed points                3 per bump, 5 um apart along the M9 strap, each 2 x 2 um
+Pad                        about 12 um, fed at three points 5 um apart along its M9 strap, each a
+                           2 x 2 um contact in the IR analysis
 Current per rail           416 mA (291.2 mW at 0.7 V)
 Current per VDD bump       8.7 mA on average, 21.0 mA at most (at (180.2, 194.4) um, over
                            ``u_slice1``)
@@ -156,9 +156,10 @@ Current per VSS bump       10.4 mA on average, 19.5 mA at most (at (328.0, 43.2)
                            ``u_slice3``)
 =========================  =====================================================================
 
-The figures are those of the top's third whole sign-off run, on the main build of commit 55d374d (Top
-sign-off record). The average current is the rail's current over its bumps. The largest is the sum of the
-IR analysis's branch currents that leave the feed points of one bump.
+The sites are those of the bump file, and the power and currents those of the top's third whole sign-off
+run, on the main build of commit 55d374d (Top sign-off record). The average current is the rail's current
+over its bumps. The largest is the sum of the IR analysis's branch currents that leave the feed points of
+one bump.
 
 Scan and test modes
 -------------------
