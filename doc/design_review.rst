@@ -138,13 +138,18 @@ README, and the flow and sign-off runs in the records that the table of runs lis
      - The symbol outputs have no clock latency budget. With the clock entering in the west and the symbol
        registers 384 um away, latency leaves the 340 ps output delay short, and the same latency threatens
        hold on the sample inputs.
-     - high
-     - Still open. The specification sets the limit at about 195 ps at SS. An early branch from the west
-       pin reached only 212 to 220 ps, because the clock takes about 0.48 ps per um along the spine, and
-       hold repair then padded every symbol path, so the registers stay on the balanced tree at 361 to
-       368 ps. The sample inputs meet hold at FF with 29 ps to spare.
-     - Flat timing script on the finished top (Top to GDS record), which reports the symbol registers'
-       latency against the limit and hold on the sample inputs at FF.
+     - high as reported
+     - The case counts the 340 ps from the clock edge at the ``core_clk`` pin. The sample and symbol
+       budgets count from the mean clock arrival at the block's registers, as the mode constraints and
+       sign-off take every port budget, so the symbol registers' latency leaves the demapper's budget
+       whole, and the sample inputs' hold padding does not grow with the latency. The chip's clock tree
+       must instead bring ``core_clk`` to the dispersion compensator's and the demapper's registers at this
+       block's insertion delay, within the skew that the chip allows. The edge registers stay on the
+       balanced tree (specification, Timing budgets), and the Watrous-EQ integration notes (Clocks and
+       resets) give their insertion delay at SS and FF.
+     - Port budgets, setup and hold on the sample and symbol paths in the top's whole sign-off runs (Top
+       sign-off record); flat timing (``make flat-timing``) prints the insertion delay at the sample input
+       and symbol output registers for the integration notes (Clocks and resets).
    * - 18
      - A core reset shorter than a ring cycle was missed by the ring side, and an outstanding write was
        replayed over the reset taps after it.

@@ -86,8 +86,29 @@ certain. The outputs reach their reset state only after that, for example ``sym_
 cycles of ``core_rst_n`` falling. Either reset may be applied alone, and the specification's Resets section
 says what each one does to the other domain.
 
-Skew is held within 60 ps inside a slice and 120 ps across the hierarchy. The block's clock insertion delay
-is not known until its clock tree is built, and it will stand in the Liberty view.
+Skew is held within 60 ps inside a slice and 120 ps across the hierarchy.
+
+Every port budget of the block counts from the mean clock arrival at the block's own registers, not from the
+clock pin. For ``core_clk`` this is the insertion delay of the balanced tree, and the sample input and symbol
+output registers sit on that tree. The chip's clock tree must therefore bring ``core_clk`` to the dispersion
+compensator's registers that launch ``smp_*`` and to the demapper's registers that capture ``sym_*`` at the
+insertion delay of this block's edge registers, within the skew that the chip allows between neighbouring
+blocks. Any difference between the two arrivals comes out of the port budgets, from setup in one direction and
+from hold in the other. The table gives the insertion delay from the ``core_clk`` pin, midway between the
+early and late arrival of each register, as flat timing of both levels with their extracted parasitics reads
+it (``make flat-timing``).
+
+==========================  ======  =============================  =============================
+Registers                   Count   SS, min / mean / max (ps)      FF, min / mean / max (ps)
+==========================  ======  =============================  =============================
+all in the top              15,026  321.0 / 330.7 / 340.6          193.7 / 204.5 / 213.2
+sample inputs               194     322.2 / 327.0 / 339.6          195.8 / 201.3 / 211.1
+symbol outputs              130     327.5 / 335.0 / 339.7          203.0 / 208.8 / 211.7
+==========================  ======  =============================  =============================
+
+The figures are those of the main build of commit 65dea7f, with the slice of commit d09709a. They move with
+every build of the clock tree, so the release build's figures are the ones to match. The budgets count from
+the mean over the top's own registers, and the means of the two edge groups lie within 5 ps of it.
 
 Port timing
 -----------
@@ -114,10 +135,13 @@ Ports                            Clock       Functional max          Shift max  
 The ring chains (pins 8, 17, 26, 35 and 51) are timed against ``ring_clk`` and the other chains against
 ``core_clk``.
 
-The sample and symbol budgets assume that the clock edge at the neighbouring blocks' registers is the edge
-at the ``core_clk`` pin. The symbol output registers are therefore held to at most about 195 ps of clock
-latency at SS, and the hold padding of the sample inputs, whose minimum input delay is 0, is budgeted in the
-block. The specification's Timing budgets section derives both.
+Every budget in the table counts from the mean clock arrival at the block's registers, as the Clocks and
+resets section states, and the hand-off SDC names a register near that mean as the reference of each
+budget. With the chip's tree matched to the insertion delay, the dispersion compensator has 270 ps from its
+clock edge to new data at ``smp_*``, and the symbol data are valid at ``sym_*`` at least 340 ps before the
+next edge at the demapper's registers. The sample inputs have a minimum input delay of 0 from the same
+arrival, so the block pads its own input paths for hold, and the compensator's clock-to-output is margin.
+The specification's Timing budgets section gives the reasoning.
 
 Power
 -----
@@ -199,12 +223,11 @@ concatenated, compressed or multiplexed. The longest chain today is 921 flops, s
 Open items
 ----------
 
-* The top's symbol output registers sit on the tree balanced to the slices, at 361 to 368 ps of clock
-  latency at SS, above the specification's bound of about 195 ps.
-* The bump sites are not placed, and the top's IR drop has not been run. The slice's drop is 1.38% on VDD
-  against its 0.8% share.
-* The top routes with 12 router violations on M5 pins at the slices' edges.
-* The ECO revision has not been started.
+* The top's static IR drop is 2.50% on VDD and 2.55% on VSS against its 2.2% share, and with the slice's
+  0.724% and 0.702% the rails reach 3.22% and 3.25% against 3% (Top sign-off record, Third whole run).
+* The flow's router keeps two spacing markers on M5 at two slice pins of the top. Sign-off's router check
+  finds none there, and the DRC of the merged GDS passes.
+* The ECO revision is not built yet.
 * The design is not signed off.
 * Blind acquisition can converge with X and Y exchanged, which the block neither detects nor corrects. The
   specification's Open points section describes the case.

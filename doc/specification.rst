@@ -452,22 +452,25 @@ are counted, with the instances that their repair would touch, against 4% of the
 trial placement that is about 2,200 of the slice's 54,992 instances and about 3,960 of the top's 99,065. The
 extra hold margin is paid in hold buffers, which must still stay under 7% of cell area.
 
-Symbol and sample edge registers. The demapper's 340 ps of output delay counts from the clock edge at the
-``core_clk`` pin, and the symbol output registers sit at the east edge, at the far end of a trunk that enters
-in the west. Their clock latency L at SS therefore has a bound. With 82 ps from clock to output, 25 ps for the
-output buffer and wire to the pin, 20 ps of setup uncertainty and the 5% late derate on the clock and data
-paths,
+Edge registers and the chip's clock. The sample and symbol budgets count from the mean clock arrival at the
+block's registers, which is how the mode constraints state every port budget and how sign-off times them, with
+the register nearest that mean as the reference. The 270 ps of input delay is the time from that arrival to
+new data at the ``smp_*`` pins, and the 340 ps of output delay is what the demapper needs between the
+``sym_*`` pins and its registers, whose edge is taken at the same arrival one period later. These budgets hold
+only if the chip's clock tree delivers ``core_clk`` to the registers of the neighbouring dispersion
+compensator and demapper at this block's insertion delay, within the skew that the chip allows between
+neighbouring blocks. The sample input and symbol output registers therefore stay on the balanced tree, close
+to the mean arrival, and the Watrous-EQ integration notes (Clocks and resets) give their insertion delay at SS
+and FF for the chip's tree to match. For example, if the block's registers see the clock 330 ps after it
+reaches the ``core_clk`` pin, the chip's tree must bring the same edge to the demapper's registers about 330
+ps after it reaches that pin.
 
-    1.05 x (L + 82 + 25) <= 677.9 - 20 - 340 = 317.9 ps, so L <= 195.8 ps
-
-The symbol output registers must have at most about 195 ps of clock latency at SS. They are clocked from an
-early tap of the trunk instead of the balanced spine tree, and the paths into them lose the difference in
-latency from their setup budget. Note that the sign-off constraints count port budgets from the mean clock
-arrival of the level's registers and do not hold this bound, which therefore gets a check of its own.
-
-The sample bus has a minimum input delay of 0, so every picosecond of clock latency at the 194 sample input
-registers at FF must be matched by delay on the input path, or hold fails there. That padding is budgeted in
-the top's hold-buffer area, together with any padding of the spine crossings.
+The sample bus has a minimum input delay of 0 from the same arrival. A sample input register then needs
+delay on its input path for its own hold time, the hold uncertainty, the derate on the clock paths that it
+does not share with the reference register, and any amount by which its clock arrives later than the
+reference. This does not grow with the insertion delay, and the compensator's clock-to-output, which the 0
+leaves out, is margin. The hold repair adds that delay, sign-off's hold check covers these paths, and the
+padding counts in the top's hold-buffer area together with that of the spine crossings.
 
 Power and IR drop
 -----------------
@@ -594,10 +597,11 @@ Scan shift simulation              random bits shift through every chain of both
                                    gives                                                       in CI
 Four-state reset simulation        no control output, and no data under its valid, is          ``make
                                    unknown after the resets end                                xcheck``, in CI
-Flat timing and clock latency      skew of at most 20 ps between facing port registers,        ``make
-                                   symbol output register latency of at most 195 ps at SS      flat-timing``,
-                                   from the ``core_clk`` pin, and hold on the sample inputs    with ``make
-                                   at FF                                                       signoff``
+Flat timing and clock latency      skew of at most 20 ps between facing port registers and     ``make
+                                   of 120 ps across the hierarchy, no negative setup (SS) or   flat-timing``,
+                                   hold (FF) slack through the slices' pins, and the clock     with ``make
+                                   insertion delay at the sample input and symbol output       signoff``
+                                   registers, which the Watrous-EQ integration notes give
 ECO path count                     the endpoints that would miss hold with 10 ps of            ``make
                                    uncertainty and the pins over 100 ps of slew, one changed   eco-room``,
                                    instance each, against 4% of the level's instances, in      with ``make

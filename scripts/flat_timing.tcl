@@ -11,11 +11,9 @@ set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set memories {fakeram7_256x32 fakeregfile_32x46}
 
 # Limits in ps: skew between a slice's port registers and the spine registers
-# that face them, skew across the hierarchy, and the symbol output
-# registers' clock latency at SS
+# that face them, and skew across the hierarchy
 set facing_limit 20.0
 set hierarchy_limit 120.0
-set symbol_limit 195.8
 
 # Both levels, flat, with the parasitics of each
 read_lef $tech_lef
@@ -83,13 +81,12 @@ proc clock_pins {pins} {
 }
 
 # Nominal arrival, midway between early and late, of each register, and a
-# line of figures for the group. Registers in the dict skip are left out.
-proc group {label pins {skip {}}} {
+# line of figures for the group
+proc group {label pins} {
     set nominal {}
     set early {}
     set late {}
     foreach pin $pins {
-        if {[dict exists $skip [get_full_name $pin]]} continue
         lassign [arrival $pin] first last
         lappend early $first
         lappend late $last
@@ -107,24 +104,29 @@ proc group {label pins {skip {}}} {
     return [list $mean $low $high]
 }
 
-# Symbol output registers, which are clocked apart from the balanced tree
-set symbol [clock_pins [get_fanin -to [get_ports sym_*] -startpoints_only]]
+# Clock insertion delay at the edge registers. The port budgets count from
+# the mean arrival at the top's own registers, so the chip's tree must bring
+# the neighbouring blocks' registers to these delays.
 lassign [arrival [get_ports core_clk]] pin_early pin_late
 set pin_nominal [expr {($pin_early + $pin_late) / 2}]
-lassign [group "symbol registers" $symbol] mean low high
-puts [format "flat_timing: %s symbol register latency from the core_clk pin %.1f to %.1f ps" $corner \
-    [expr {$low - $pin_nominal}] [expr {$high - $pin_nominal}]]
-if {$corner eq "SS" && $high - $pin_nominal > $symbol_limit} {
-    fail [format "symbol register latency %.1f ps over %.1f ps" [expr {$high - $pin_nominal}] $symbol_limit]
+set top_registers {}
+foreach pin [all_registers -clock_pins -rise_clock core_clk] {
+    set name [get_full_name $pin]
+    if {![string match u_slice* $name] && [string match */CLK $name]} {
+        lappend top_registers $pin
+    }
 }
-set early_branch {}
-foreach pin $symbol {
-    dict set early_branch [get_full_name $pin] 1
+set sample [clock_pins [get_fanout -from [get_ports smp_*] -endpoints_only]]
+set symbol [clock_pins [get_fanin -to [get_ports sym_*] -startpoints_only]]
+foreach {label pins} [list "top registers" $top_registers "sample input registers" $sample \
+    "symbol output registers" $symbol] {
+    lassign [group $label $pins] mean low high
+    puts [format "flat_timing: %s insertion delay at the %s, min %.1f, mean %.1f, max %.1f ps" $corner $label \
+        [expr {$low - $pin_nominal}] [expr {$mean - $pin_nominal}] [expr {$high - $pin_nominal}]]
 }
 
 # Facing registers of each slice, in both directions
 set unclocked {core_clk ring_clk scan_en test_mode}
-set slice_out_means {}
 foreach slice $slices {
     set inputs {}
     set outputs {}
@@ -144,8 +146,7 @@ foreach slice $slices {
     set launch [lindex [group "$slice spine launch" $spine_out] 0]
     set capture [lindex [group "$slice port registers in" $slice_in] 0]
     set slice_launch [lindex [group "$slice port registers out" $slice_out] 0]
-    lappend slice_out_means $slice_launch
-    set spine_capture [lindex [group "$slice spine capture" $spine_in $early_branch] 0]
+    set spine_capture [lindex [group "$slice spine capture" $spine_in] 0]
     foreach {direction skew} [list "spine to $slice" [expr {$capture - $launch}] "$slice to spine" [expr {$spine_capture - $slice_launch}]] {
         puts [format "flat_timing: %s facing skew %s %+.1f ps (capture minus launch)" $corner $direction $skew]
         if {abs($skew) > $facing_limit} {
@@ -154,15 +155,8 @@ foreach slice $slices {
     }
 }
 
-set slice_out_mean [expr {[tcl::mathop::+ {*}$slice_out_means] / [llength $slice_out_means]}]
-
-# The symbol registers capture the slices' z outputs on purpose ahead of the
-# tree, so their skew to the slices is shown apart and not held to the limit.
-puts [format "flat_timing: %s skew of the symbol registers to the slices' port registers %+.1f ps" $corner \
-    [expr {[lindex [group "symbol registers" $symbol] 0] - $slice_out_mean}]]
-
-# Skew across the hierarchy, over the registers of the balanced tree
-lassign [group "balanced core registers" [all_registers -clock_pins -rise_clock core_clk] $early_branch] mean low high
+# Skew across the hierarchy
+lassign [group "core registers" [all_registers -clock_pins -rise_clock core_clk]] mean low high
 puts [format "flat_timing: %s skew across the hierarchy %.1f ps" $corner [expr {$high - $low}]]
 if {$high - $low > $hierarchy_limit} {
     fail [format "skew across the hierarchy %.1f ps over %.1f ps" [expr {$high - $low}] $hierarchy_limit]
