@@ -583,8 +583,8 @@ Not checked by the model: the ring's frame timing, the handshake, refusals and r
 reset. The interface document gives these outcomes, and the testbench checks them.
 
 The sign-off command judges timing, electrical rules, the layout and the function. The project's own checks
-cover the targets that it does not measure. Each check below is seen to fail on a bad input before it is
-trusted.
+cover the targets that it does not measure. Each check below that can fail was seen to fail on a bad input
+before it was trusted.
 
 =================================  ==========================================================  ==============
 Check                              What it shows                                               Runs
@@ -606,13 +606,14 @@ ECO path count                     the endpoints that would miss hold with 10 ps
                                    uncertainty and the pins over 100 ps of slew, one changed   eco-room``,
                                    instance each, against 4% of the level's instances, in      with ``make
                                    both modes at SS and FF                                     signoff``
-Hold-buffer area                   hold buffers under 7% of cell area at each level            every routed
-                                                                                               step of the
+Hold-buffer area                   the hold buffers' count and share of cell area at each      every routed
+                                   level, printed to be read against 7% (nothing fails on it)  step of the
                                                                                                flow
 IR drop sum                        the slice's and the top's static drop added on each rail,   ``make
                                    at most 3% of the supply                                    signoff``
-ECO constraints                    the ECO's mode constraints state 10 ps of hold              planned, with
-                                   uncertainty and the 100 ps slew limit                       the ECO
+ECO constraints                    the ECO's mode constraints state 10 ps of hold              part of the
+                                   uncertainty and the 100 ps slew limit                       ECO revision,
+                                                                                               not yet run
 =================================  ==========================================================  ==============
 
 The floorplan and scan check is described in the Floorplan and scan check record, the two
