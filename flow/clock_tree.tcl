@@ -24,57 +24,6 @@ dict for {inst pins} $macro_clock_pins {
     }
 }
 
-# Edge registers on an early branch
-# Registers that drive the ports in early_clock_ports stay off the balanced
-# tree, because the budget of those ports allows them less clock latency
-# than the tree has. They get a branch of their own from the clock port.
-proc registers_behind {patterns} {
-    set found {}
-    foreach bterm [[block] getBTerms] {
-        if {[$bterm getIoType] ne "OUTPUT"} continue
-        set matched 0
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                set matched 1
-            }
-        }
-        set net [expr {$matched ? [$bterm getNet] : "NULL"}]
-        while {$net ne "NULL"} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq ""} break
-            if {[$driver findITerm SI] ne "NULL"} {
-                dict set found $driver 1
-                break
-            }
-            set net NULL
-            foreach iterm [$driver getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                    set net [$iterm getNet]
-                }
-            }
-        }
-    }
-    return [dict keys $found]
-}
-
-set early_clock_pins {}
-if {[info exists early_clock_ports]} {
-    foreach register [registers_behind $early_clock_ports] {
-        set iterm [$register findITerm CLK]
-        if {[[$iterm getNet] getName] ne $early_clock} {
-            error "clock_tree: [$register getName] is not clocked by $early_clock"
-        }
-        $iterm disconnect
-        lappend early_clock_pins $iterm
-    }
-    puts "clock_tree: [llength $early_clock_pins] registers behind $early_clock_ports left for an early branch"
-}
-
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
@@ -290,55 +239,6 @@ if {[info exists block_master]} {
         [llength $block_pins] [$source getName] [microns $centre_x] [microns $centre_y]]
 }
 
-# Early branch: repeaters from the clock port towards the registers, then
-# leaf buffers for groups of them by height
-if {[llength $early_clock_pins]} {
-    lassign [centre_of [[[block] findBTerm $early_clock] getBBox]] port_x port_y
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $early_clock_pins {
-        lassign [centre_of [$iterm getBBox]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        $iterm connect [[block] findNet $early_clock]
-    }
-    set centre_x [expr {$sum_x / [llength $early_clock_pins]}]
-    set centre_y [expr {$sum_y / [llength $early_clock_pins]}]
-    set distance [microns [expr {abs($centre_x - $port_x) + abs($centre_y - $port_y)}]]
-    set repeaters [expr {int(ceil($distance / $early_clock_spacing))}]
-    for {set index 0} {$index < $repeaters} {incr index} {
-        set share [expr {double($index) / $repeaters}]
-        set x [microns [expr {$port_x + ($centre_x - $port_x) * $share}]]
-        set y [microns [expr {$port_y + ($centre_y - $port_y) * $share}]]
-        insert_buffer -buffer_cell $early_clock_buffer -load_pins [lmap iterm $early_clock_pins {pin_of $iterm}] \
-            -location [list $x $y] -buffer_name clkbuf_early_$index -net_name clknet_early_$index
-    }
-
-    set by_height [lsort -real -index 1 [lmap iterm $early_clock_pins {
-        list $iterm [lindex [centre_of [$iterm getBBox]] 1]
-    }]]
-    set groups [expr {int(ceil(double([llength $by_height]) / $early_clock_leaf_size))}]
-    set size [expr {int(ceil(double([llength $by_height]) / $groups))}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lmap entry [lrange $by_height [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-            lindex $entry 0
-        }]
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $members {
-            lassign [centre_of [$iterm getBBox]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set x [microns [expr {$sum_x / [llength $members]}]]
-        set y [microns [expr {$sum_y / [llength $members]}]]
-        insert_buffer -buffer_cell $early_clock_buffer -load_pins [lmap iterm $members {pin_of $iterm}] \
-            -location [list $x $y] -buffer_name clkbuf_early_leaf_$group -net_name clknet_early_leaf_$group
-    }
-    set_dont_touch [get_cells clkbuf_early_*]
-    puts [format "clock_tree: early branch of %d repeaters over %.1f um and %d leaves" $repeaters $distance $groups]
-}
-
 # Clock buffers on stripes
 # A clock buffer draws more current than any other cell. At 66% the tree put
 # some beside a register file's halo, where the rails are fed from one side
@@ -373,6 +273,7 @@ set ground_stripes [stripe_centres VSS]
 set pitch [dbu [dict get $stripe_m5 pitch]]
 set site [[[lindex [[block] getRows] 0] getSite] getWidth]
 set core_x [[[block] getCoreArea] xMin]
+
 # Cells that legalization will not move, such as taps and row ends
 set taken {}
 foreach inst [[block] getInsts] {

@@ -95,12 +95,6 @@ set block_clock_pin core_clk
 set block_clock_buffer BUFx12f_ASAP7_75t_L
 set block_clock_levels_up 1
 
-# The symbol output registers stay on the balanced tree. An early branch from
-# the clock port (early_clock_ports, with early_clock, early_clock_buffer,
-# early_clock_spacing and early_clock_leaf_size) reached only 212 to 220 ps at
-# SS against their 195 ps bound, and hold repair then padded every symbol
-# path, because the minimum output delay counts from the mean clock arrival.
-
 # Repair after the clock tree, with the slice's margins. Wires over the
 # slices get no extra repair against switching neighbours, which no limit
 # asks for and which buffered some 20,000 spine nets on the first routes.
