@@ -25,9 +25,9 @@ the channel between the two upper slices.
 ==========  ============  ================================================================================
 Edge        Layers        Pins
 ==========  ============  ================================================================================
-west        M4, M6        ``scan_in`` (52), the sample bus ``smp_*`` (194), ``core_clk``, ``core_rst_n``,
+west        M4, M6        ``scan_in`` (53), the sample bus ``smp_*`` (194), ``core_clk``, ``core_rst_n``,
                           ``scan_en`` and ``test_mode``
-east        M4, M6        ``scan_out`` (52) and the symbol bus ``sym_*`` (130)
+east        M4, M6        ``scan_out`` (53) and the symbol bus ``sym_*`` (130)
 north       M5, M7        ``ring_clk``, ``ring_rst_n``, ``ring_in_*`` and ``ring_out_*`` (100 in all)
 ==========  ============  ================================================================================
 
@@ -132,7 +132,7 @@ Ports                            Clock       Functional max          Shift max  
 ``scan_en``, ``test_mode``       none        held at 0               held at 1               static
 ===============================  ==========  ======================  ======================  ===========
 
-The ring chains (pins 8, 17, 26, 35 and 51) are timed against ``ring_clk`` and the other chains against
+The ring chains (pins 8, 17, 26, 35 and 52) are timed against ``ring_clk`` and the other chains against
 ``core_clk``.
 
 Every budget in the table counts from the mean clock arrival at the block's registers, as the Clocks and
@@ -188,9 +188,9 @@ one bump.
 Scan and test modes
 -------------------
 
-Every flop is scanned. Each copy has 52 chains, each on its own pin pair. Slice k uses ``scan_in`` and
+Every flop is scanned. Each copy has 53 chains, each on its own pin pair. Slice k uses ``scan_in`` and
 ``scan_out`` 9k to 9k+7 for its core chains and 9k+8 for its ring chain, the top's own core chains use 36 to
-50 and its ring chain 51. Core chains are clocked by ``core_clk`` and hold at most 921 flops today, and the
+51 and its ring chain 52. Core chains are clocked by ``core_clk`` and hold at most 940 flops today, and the
 ring chains are clocked by ``ring_clk``.
 
 ======  ===========  =============  ============  ============

@@ -34,9 +34,9 @@ ring_out_valid      out    1           ring_clk   a ring frame leaves
 ring_out_data       out    48          ring_clk   ring frame
 scan_en             in     1                      scan shift enable
 test_mode           in     1                      test mode, drives the clock gates' test enable
-scan_in             in     52                     scan chain inputs: slice k on 9k to 9k+8, top core chains on 36 to 50,
-                                                   top ring chain on 51
-scan_out            out    52                     scan chain outputs, same order, tied to 0 in the RTL until stitching
+scan_in             in     53                     scan chain inputs: slice k on 9k to 9k+8, top core chains on 36 to 51,
+                                                   top ring chain on 52
+scan_out            out    53                     scan chain outputs, same order, tied to 0 in the RTL until stitching
 ==================  =====  ==========  =========  =================================================================
 
 Input and output delays are 270 ps on the sample bus, 340 ps on the symbol bus and 4 ns on the ring ports.

@@ -628,7 +628,7 @@ Every flop is a scan flop. Synthesis maps the registers to plain flops, and the 
 for its scan twin after the floorplan and stitches the chains by location after the first global placement.
 A chain holds flops of one clock only, so no lockup latches are needed. Core chains (``core_clk``) hold at
 most 1,000 flops and are balanced within 10% at each level, and the ring flops (``ring_clk``) of each level
-form a chain of their own. Every chain has its own pin pair at the top, 52 in all. The chains of a slice
+form a chain of their own. Every chain has its own pin pair at the top, 53 in all. The chains of a slice
 pass through the top to their own pins and are never joined to another chain.
 
 =============  ======  ==============================  ===============  ================================
@@ -636,17 +636,19 @@ Level          Flops   Core chains                     Ring chain       Top ``sc
 =============  ======  ==============================  ===============  ================================
 ``weq_slice``  6,507   8 of 800 to 801 flops           1 of 100 flops   slice k: core 9k to 9k+7, ring
                                                                         9k+8
-``weq_top``    13,921  15 of 920 to 921 flops          1 of 109 flops   core 36 to 50, ring 51
+``weq_top``    15,135  16 of 939 to 940 flops          1 of 109 flops   core 36 to 51, ring 52
 =============  ======  ==============================  ===============  ================================
 
-The flop counts are those of the first synthesis and the chain lengths those of the trial placement. The
-number of chains is set per level in the flow settings. The top's chains have about 8% of room below 1,000
-flops and the slice's about 25%, and beyond that a level needs another chain and another top pin pair.
+The flop counts are those of the synthesis at RTL freeze and the chain lengths those of the placed levels.
+The number of chains is set per level in the flow settings. The exchange detector and the wider step range
+took the top from 13,921 to 15,135 flops, so it gained a sixteenth core chain. The top's chains have about 6%
+of room below 1,000 flops and the slice's about 25%, and beyond that a level needs another chain and another
+top pin pair.
 
 ``scan_en`` reaches every SE pin through a buffer tree that the electrical repair builds. Clock gates take
 ``test_mode`` on their test enable, which keeps every clock running in shift mode. The present RTL has no
 clock gates, and ``test_mode`` has no load yet. Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both
-clocks at 5 ns (200 MHz) from their pins. A full load of the longest chain takes 921 shifts, about 4.6 us.
+clocks at 5 ns (200 MHz) from their pins. A full load of the longest chain takes 940 shifts, about 4.7 us.
 
 Verification
 ------------
