@@ -30,7 +30,7 @@ script_13_finish := flow/finish.tcl
 COMMON := flow/platform.tcl flow/common.tcl
 ABSTRACT_CORNERS := SS FF TT
 
-.PHONY: all flow synth floorplan place route abstract equiv handoff images xcheck scan-shift flat-timing eco-room signoff ci clean FORCE
+.PHONY: all flow synth floorplan place route abstract equiv handoff images xcheck access-check scan-shift flat-timing eco-room signoff ci clean FORCE
 all: flow
 flow: route
 synth: $(addprefix synth-,$(LEVELS))
@@ -139,6 +139,32 @@ xcheck:
 	$(call simulate,$(CHECKS)/xcheck/sources.f,weq_xcheck_tb,$(CHECKS)/xcheck/xcheck.log)
 	@grep '^xcheck:' $(CHECKS)/xcheck/xcheck.log
 	@grep -q '^xcheck: PASS' $(CHECKS)/xcheck/xcheck.log
+
+# The sign-off bench's runs on the top's RTL, with the core-side access check
+# bound into the ring stops and register targets. The binds reach inside the
+# design, which the sign-off bench must not do, so they run here alone.
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+access-check:
+	@mkdir -p $(CHECKS)/access
+	$(PYTHON) flow/rtl_files.py $(RTL) $(rtl_folders_weq_top) > $(CHECKS)/access/sources.f
+	ls $(RTL)/macros/*.sv >> $(CHECKS)/access/sources.f
+	printf '%s\n' tb/weq_access_check.sv $(BENCH_FILES) >> $(CHECKS)/access/sources.f
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+		name=$${run#+test=}; \
+		{ cat $(CHECKS)/access/sources.f; echo "$$run +period_ns=$(CORE_PERIOD_NS)"; } > $(CHECKS)/access/$$name.f; \
+		if ($(call simulate,$(CHECKS)/access/$$name.f,weq_tb,$(CHECKS)/access/$$name.log)) > /dev/null \
+			&& ! grep -q 'BENCH FAIL' $(CHECKS)/access/$$name.log && tail -1 $(CHECKS)/access/$$name.log | grep -q '^BENCH PASS'; then \
+			echo "access-check: $$name PASS"; \
+		else \
+			echo "access-check: $$name FAIL, see $(CHECKS)/access/$$name.log"; \
+			grep -m3 'ERROR\|BENCH FAIL' $(CHECKS)/access/$$name.log; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # Scan shift through every chain of the placed levels, on netlists written
 # from their databases

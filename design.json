@@ -61,7 +61,6 @@
     "files": [
       "tb/weq_tb_pkg.sv",
       "tb/weq_ring_monitor.sv",
-      "tb/weq_access_check.sv",
       "tb/weq_tb.sv"
     ],
     "inc": [],

@@ -63,7 +63,6 @@
       "rtl/top/weq_window_history.sv",
       "tb/weq_tb_pkg.sv",
       "tb/weq_ring_monitor.sv",
-      "tb/weq_access_check.sv",
       "tb/weq_tb.sv"
     ],
     "inc": [],

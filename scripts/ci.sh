@@ -42,6 +42,9 @@ done
 # Four-state reset check on the RTL
 step xcheck make xcheck THREADS=2
 
+# Bench runs on the RTL with the core-side access check
+step access_check make access-check THREADS=2
+
 last_stage() {
     local level=$1
     for stage in 13_finish 12_eco 11_detail_route 10_global_route 9_clock_tree 8_detail_place; do
