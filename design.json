@@ -79,7 +79,8 @@
       "+test=ring_access",
       "+test=collisions",
       "+test=fullscale_tap",
-      "+test=error45"
+      "+test=error45",
+      "+test=links"
     ],
     "timescale": "1ns/1ps"
   },
