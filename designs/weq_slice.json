@@ -52,6 +52,7 @@
       "rtl/top/weq_carrier.sv",
       "rtl/top/weq_cos_table.sv",
       "rtl/top/weq_distributor.sv",
+      "rtl/top/weq_exchange_detect.sv",
       "rtl/top/weq_phase_loop.sv",
       "rtl/top/weq_pilot_position.sv",
       "rtl/top/weq_pilot_ram.sv",
