@@ -56,15 +56,14 @@ def main():
     args = parser.parse_args()
     width, height = die_size(args.def_file)
 
-    # VDD bumps on every fourth VDD strap, centred on the die. VSS bumps sit
-    # on the VSS straps halfway between them and half a pitch higher, so that
-    # the two arrays interleave, and only where a whole pad fits.
+    # Each rail's bumps stand on every fourth strap of that rail, in columns
+    # centred on the die, so both rails reach the die's east and west ends.
+    # In each column VDD and VSS bumps alternate every half pitch, with the
+    # VSS rows half a pitch above the VDD rows, where a whole pad fits.
     vdd_columns = centred(width, vdd_strap, strap_pitch)
+    vss_columns = centred(width, vss_strap, strap_pitch)
     vdd_rows = centred(height, 0.0, 0.27)
     margin = pad_size / 2
-    vss_columns = [x + bump_pitch / 2 - (vdd_strap - vss_strap) for x in vdd_columns]
-    vss_columns += [vss_columns[0] - bump_pitch]
-    vss_columns = sorted(x for x in vss_columns if margin <= x <= width - margin)
     vss_rows = [y + bump_pitch / 2 for y in vdd_rows] + [vdd_rows[0] - bump_pitch / 2]
     vss_rows = sorted(y for y in vss_rows if margin <= y <= height - margin)
     vdd = sources(vdd_columns, vdd_rows)
