@@ -228,11 +228,14 @@ eco-room: $(BUILD)/weq_slice/13_finish.odb $(BUILD)/weq_top/13_finish.odb
 # Whole sign-off of every level from a clean checkout, with the project's own
 # checks: the slice first, then the top with the slice as a hardened block.
 # Every check runs even when an earlier one fails, and any failure fails make.
+# The sign-off command's cores are pinned, like the flow's threads, so that a
+# run repeats.
+SIGNOFF_CORES ?= 12
 signoff: route handoff
 	status=0; \
-	for target in equiv xcheck scan-shift flat-timing eco-room; do $(MAKE) $$target || status=1; done; \
+	for target in equiv xcheck access-check scan-shift flat-timing eco-room; do $(MAKE) $$target || status=1; done; \
 	for level in $(LEVELS); do $(PYTHON) scripts/check_floorplan.py $$level || status=1; done; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --record || status=1; done; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) || status=1; done; \
 	$(PYTHON) scripts/ir_sum.py || status=1; \
 	exit $$status
 
