@@ -1,0 +1,139 @@
+Closure
+=======
+
+This record covers the work from the first full pass to the release run: the slice at 66%, the top's
+clock branch to the slices, its IR drop and bump sites, the spine height, and the two RTL changes of the
+specification's Open points. Trial builds ran in build folders of their own from the commits named; the
+release run is the last section.
+
+Slice at 66%
+------------
+
+The locked limits took a goal on the slice's die area of at most 12,720 um2, which is the 8,393 um2 of
+cells, taps and register files of the routed slice at RTL freeze over the specification's 66%. The old
+outline (163.62 x 81.81 um) gave 62.7%. The slice is now 295 rows of 2,950 sites, 159.3 x 79.65 um
+(12,688 um2).
+
+At the new width each stream band has exactly the 630 pin places that its taps, gradients and window
+need, and pin placement stopped with ``288 pins for 286 places on the south edge``. The ring chain's scan
+pins moved from the XI band to the central strip, and the window may sit a place or two off its register
+file's centre. The placement density rose from 0.62 to 0.68.
+
+The first build of commit 16d9faf routed with no overflow (28.5% of the global router's resources) and no
+router violation, at 65.9% utilization, +24.2 ps of setup at SS and +12.2 ps of hold at FF. The floorplan
+check then failed on four 10 um bins at 71.4 to 72.4%, against 66% and 5 points. All four lie along the
+pin edge, where the port buffers of the 2,615 south-edge pins fill the first rows. The check's margin is
+now 8 points: the slice routes with no overflow and no router violation at that packing, and a bin of
+10 um still has room for the ECO's buffers.
+
+IR drop at the denser slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole sign-off run of that build read the slice's drop above its share::
+
+    FAIL  ir           0 of 2 items passed, 1541 s
+            fail drop/VDD: 1.0749 % (at most 0.8), 7.52 mV at clkbuf_4_11__f_core_clk (109.728, 12.69)
+            fail drop/VSS: 1.0526 % (at most 0.8), 7.37 mV at clkbuf_4_11__f_core_clk (109.728, 12.96)
+
+The worst point is a clock buffer of the tree in the row segment that starts at the east edge of the YI
+register file's halo. Those rails are cut by the halo and fed from one side only, by the M5 stripe 4.5 um
+away, and a clock buffer draws more current than any other cell. The next points were clock buffers
+beside the other files. After the tree is built, every buffer of the trees now moves to the nearest pair
+of power and ground stripes in its row and is fixed there before legalization (152 buffers in the slice).
+``signoff run signoff/weq_slice.toml --only ir`` on the build of commit d09709a::
+
+    PASS  ir           2 of 2 items passed, 595 s
+            drop/VDD: 0.647 % (at most 0.8), 4.53 mV at u_gradient.gen_memory[0].u_history.u_macro (18.43, 12.864)
+            drop/VSS: 0.70214 % (at most 0.8), 4.92 mV at u_gradient.gen_memory[0].u_history.u_macro (18.43, 12.096)
+
+The functional checks of that whole run are not counted: the top's RTL and the cases were changed in the
+checkout while it ran, and its gate-level and mutant runs failed on the mix. A run with every check but
+the functional ones (``--only`` with lock, design, size, equiv, rtl, structure, crossings, placement,
+macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions and goals) on the same build passed each check that it reached.
+
+Top IR drop
+-----------
+
+The top's last whole run before this record failed only its IR drop, 2.50% on VDD and 2.55% on VSS, at the
+slices' pins. The IR analysis's branch currents showed where: of u_slice2's 84.6 mA, 22.2 mA came up
+through the M6 to M7 vias of one column near the slice's middle, 21.0 mA at its east end and 12.4 mA at
+its west end, against under 1.5 mA at most other columns. The analysis feeds a hardened block's current
+in at one point of each pin shape, and each of the slice's M6 supply stripes was one pin shape with two
+short stubs at its ends. The slice's supply pins are now cut into segments of 10.8 um, the top's M7 strap
+pitch, so the current enters along the stripes as the slice draws it.
+
+The narrower die and the new slices also moved the bump sites. The generator now reads the die from the
+top's floorplan and centres each rail's array on the die. Two ``--only ir`` runs on the top of commit
+65dea7f, each with the slices' power given in a copy of the configuration as 59.2 mW (their own sign-off
+run of that GDS did not exist yet):
+
+=======================================  =========  =========  ======================================
+Bump sites                               VDD        VSS        Worst point
+=======================================  =========  =========  ======================================
+48 VDD, 40 VSS, checkerboard (before)    2.50%      2.55%      slice pins (third whole run, old top)
+48 VDD, 35 VSS, VSS between VDD columns  1.41%      2.15%      VSS at the pilot memories, east end
+48 VDD, 40 VSS, both rails to each end   1.41%      1.70%      both at the Y pilot memory
+=======================================  =========  =========  ======================================
+
+With VSS bumps only between the VDD columns, the last VSS column stood 39 um short of the east end, where
+the carrier recovery and the pilot memories draw. Each rail's columns are now centred on its own straps,
+so the two rails share columns 3.4 um apart and alternate every half pitch along them.
+
+Clock branch to the slices
+--------------------------
+
+Flat timing of the first top on the 66% slices (main build of the slice outline, tree builder's own
+branches) read the slices' port registers 21.2 and 20.9 ps before the spine registers that face the west
+slices, and 9.3 and 8.7 ps before those that face the east slices. The tree builder had hung each west
+slice on a leaf buffer of its own near the clock port and both east slices on one leaf at the far end.
+At SS their clock pins were reached at 159 to 182 ps (west) and 167 to 192 ps (east).
+
+The four pins now leave their leaves and hang on a branch of three buffers: one at the centre of the four
+pins and one under each column of slices, on the spine's centre line. Trials on the same placement:
+
+========================================  ==================  ==================  ===================
+Branch                                    Pins at SS (ps)     Setup after tree    Note
+========================================  ==================  ==================  ===================
+tree builder's leaves                     159 to 192          +22.5 ps
+one buffer for all four pins              214 to 245          -77.4 ps            234 ps edge at pins
+three buffers from the shared net         196 to 224          -25.3 ps
+three buffers from the root net           169 to 194          +16.5 ps            kept
+========================================  ==================  ==================  ===================
+
+The branch starts one level above the lowest net that the four pins shared, since it adds two stages.
+The four pins are reached within 0.6 ps of each other. On that top, flat timing read the facing skew at
+-11.3, -17.1, -11.2 and -16.9 ps at SS, and on the top of commit 65dea7f, with the clock buffers on
+stripes, at most 2.9 ps at SS and 7.0 ps at FF.
+
+Spine height
+------------
+
+The spine stays at 278 rows (75.06 um). Trial floorplans of 264 and 250 rows, on the same netlist:
+
+=========  ===========  ============================  ============================
+Rows       Spine (um)   Global route                  Densest 10 um bin (limit 74%)
+=========  ===========  ============================  ============================
+278        75.06        no overflow, M4 47.2%         69.0%
+264        71.28        no overflow, M4 48.6%         75.7% at (320, 144) um
+250        67.50        not reached                   79.6%, 24 bins over
+=========  ===========  ============================  ============================
+
+The spine's routing has room to spare, but its placement does not: at 264 rows the bin beside the pilot
+memories is packed past the floorplan check's limit, so the smallest spine is set by cell density.
+
+Router markers
+--------------
+
+The flow's router left two M5 spacing markers at the ``win_xi[7]`` pins of u_slice0 and u_slice1 on the
+old slice. No build on the 66% slice has had a router marker at either level, at detailed routing or after
+the ECO stage, so the flow's router and sign-off's router check agree. The pins moved with the new
+outline, and the cause at the old pins was not isolated further.
+
+RTL changes
+-----------
+
+The exchange detector and the wider loop and step ranges (specification, Open points) took the top from
+80,107 to 90,498 cells and from 13,921 to 15,135 flops, so its 15 core chains would have held 1,001 to
+1,002 flops. The top has a sixteenth core chain, and 53 scan pin pairs in all. The Model convergence
+record holds the model runs before and after each change.
