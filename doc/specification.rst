@@ -499,31 +499,31 @@ halves, and each half's tap registers and mirrors), and about 1,600 in the distr
 windows. Both levels stay under about 110,000 synthesized cells, which is what the sign-off command handles
 in one level.
 
-The slice outline was reset from the first synthesis, which gave 6,254 um^2 of standard cells. In the
-trial placement the scan swap, taps and placement repair made 1.22 times that area, and the clock tree,
-hold buffers and the ECO need room beyond it, so the outline allows 1.35 times:
+The slice outline was first reset from the first synthesis, which gave 6,254 um^2 of standard cells, with
+1.35 times that area for scan, taps, repair, the clock tree, hold buffers and the ECO: 163.62 x 81.81 um,
+which routed at 62.7%. At RTL freeze the outline was set to the partition utilization of 66% from the routed
+slice, which held 8,393 um^2 of cells, taps and register files:
 
-    (6,254 um^2 x 1.35 + 409 um^2) / 0.66 = 13,412 um^2, so 163.62 x 81.81 um (303 rows of 3,030 sites)
+    8,393 um^2 / 0.66 = 12,717 um^2, so 159.30 x 79.65 um (295 rows of 2,950 sites, 12,688 um^2)
 
-A first outline with a factor of 1.25 (157.14 x 78.57 um) placed at 64.4%, with 10 um regions packed to
-75%, and left no room for the clock tree (Trial placement record). The die follows from the slice outline,
-the spine and the channels, each on whole rows and sites.
+The die follows from the slice outline, the spine and the channels, each on whole rows and sites.
 
 ===========================  ==================  =============================================================
 Figure                       Value               Derivation
 ===========================  ==================  =============================================================
-Slice core                   163.62 x 81.81 um   13,412 um^2 at 2:1, 303 rows of 0.27 um and 3,030 sites of
+Slice core                   159.30 x 79.65 um   12,688 um^2 at 2:1, 295 rows of 0.27 um and 2,950 sites of
                                                  0.054 um
-Pin density                  16.0 per um         2,615 ports on the south edge of 163.62 um, 33% of the 49 tracks
+Pin density                  16.4 per um         2,615 ports on the south edge of 159.30 um, 34% of the 49 tracks
                                                  per um of M3 and M5
-Spine height                 75.06 um            278 rows, the planned 75 um on whole rows
+Spine height                 75.06 um            278 rows, the smallest at which no 10 um bin of the spine is
+                                                 packed above 74% (Closure record)
 Channels                     8.0 um, 4.0 um      148 sites between west and east slices, and 74 sites (15 rows
                                                  north and south) at the die edges
-Die                          343.22 x 246.78 um  2 x 163.62 + 7.99 + 2 x 4.00, and 2 x 81.81 + 75.06 + 2 x 4.05
+Die                          334.58 x 242.46 um  2 x 159.30 + 7.99 + 2 x 4.00, and 2 x 79.65 + 75.06 + 2 x 4.05
 ===========================  ==================  =============================================================
 
-The trial placement put the slice at 59.5% utilization with 54,992 cells, and the routed slice stands at
-63.5%.
+The routed slice stands at 66.0% utilization. At the new width each stream band has exactly the pin places
+that its taps, gradients and window need, so the ring chain's scan pins sit in the central strip.
 
 The top's standard cells sit in the spine and in the channel between the north slices, where the ring
 enters and its port buffers stand. The other channels have no rows and carry wires only. Global routing
