@@ -154,9 +154,10 @@ Address            Name        Access  Reset        Fields
                                                     7, a write of -8 to -5 is clamped to -4,
                                                     [8] CR enable, [9] exchange detection enable
 0x301              PILOT       rw      32           [6:0] pilot period P, a write outside 8 to 64 is clamped
-                                                    to that range
+                                                    to that range; takes effect at the next frame start
 0x302              CRGAIN      rw      0x0A01       [3:0] KP, [11:8] KI, the shifts of pe << 16 for the
-                                                    correction and the frequency step
+                                                    correction and the frequency step; takes effect at the
+                                                    next pilot's loop update, in mid-frame
 0x303              STATUS      ro      0            [31:16] pilots seen mod 2^16, [1] polarizations exchanged,
                                                     [0] frame seen
 0x304              FREQ_X      ro      0            F of the X lane's loop, sign-extended to 32 bits
@@ -203,6 +204,12 @@ Configuration writes take effect on the first window slot that reaches the unit 
 write. Which slot that is relative to live traffic is not specified, so the testbench applies a write after
 at least 40 idle input cycles and keeps at least 40 more before traffic resumes. CTRL's mode and adapt
 enable travel with the phase, so all four slices change on the same slot.
+
+PILOT is read only at a frame start, so its write takes effect at the first frame start that reaches the
+carrier recovery after the core performs it, and the frame in progress keeps the old period. CRGAIN is read
+at every update of the carrier loops, so its write acts from the next pilot whose phase error reaches the
+loop filter. A period change in traffic therefore needs the write order that the Watrous-EQ specification
+gives (Carrier recovery, Loop gains).
 
 Resets at the ports
 -------------------

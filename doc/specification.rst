@@ -240,8 +240,11 @@ Carrier recovery
 Frames and pilots. The symbol index within a frame is s = 4 * nv + k, where nv counts valid window slots since
 the slot whose aligned cycle carried ``smp_sof`` (that slot has nv = 0) and k is the slice. Before the first
 sof after a core reset no symbol is a pilot. A symbol is a pilot when s mod P = 0, with the pilot period P
-from 8 to 64, so at most one pilot falls in a window slot. A new P takes effect at the next frame start,
-because the pilot positions are counted from the frame start rather than divided. Pilot number q = (s / P) mod 1024, rounded down.
+from 8 to 64, so at most one pilot falls in a window slot. Pilot number q = (s / P) mod 1024, rounded down.
+The pilot positions are counted from the frame start rather than divided, so P is read only at a frame
+start and holds for that whole frame. A PILOT write therefore takes effect at the first frame start that
+reaches the carrier recovery after the core performs the write, and the frame in progress keeps the old
+period to its end.
 Both polarizations have pilots at the same positions, X pilots in the X memory and Y pilots in the Y memory.
 
 The pilot memories are two 256x32 SRAMs. Pilot q sits in word q >> 2, lane q & 3, and lane l holds bits
@@ -278,6 +281,10 @@ cycle u + 1 is the phase of symbol k of slot u - 1. So the phase advances by F p
 valid slots. A pilot in slot m changes F for the k * F offsets from slot m + 8 on and the base from slot
 m + 9 on. While CR enable is 0, F, PB and C are held at 0.
 
+KP and KI are read at every update, not at a frame start. A CRGAIN write therefore acts from the first pe
+that is in the pe register after the core performs the write, in mid-frame, and pilots whose slots are
+already in the pipeline get the new gains.
+
 Cosine and sine come from a generated table of 256 entries. With idx = ((phi_k + 2^19) >>> 20) mod 256,
 cos = round(255 * cos(2 pi idx / 256)) and sin = round(255 * sin(2 pi idx / 256)), rounded half away from zero.
 The phases reach the slices' phase registers for slot c in cycle c + 4 through the top's broadcast stages.
@@ -309,6 +316,27 @@ RMS at every period, against 2 to 4 degrees on the acquisition link with its own
 DD error stays above that link's. About 4 degrees of it is the drift of the phase over the loop's delay,
 which no gain setting removes. The gains scale with the pilot power, so
 a host that uses pilots of level +-7 (twice the power) sets KP and KI one higher than the table.
+
+Changing the period in traffic. A new period waits for the next frame start and new gains act on the
+next pilot, so during a change the loop can run one period with the gains of another row for up to a
+frame. A row's gains are safe at any longer period, because a shorter period's row has the same or a
+smaller proportional gain, and at a longer period a correction reaches an earlier pilot. The reverse is
+not safe. At P = 8 a correction first reaches the fifth pilot after the one that made it, and a loop
+x(n+1) = x(n) - g x(n-4) is stable only for g < 2 sin(pi/18) = 0.347, so the period-64 setting (g = 0.61)
+diverges. At P = 16 the correction reaches the third pilot, the limit is 2 sin(pi/10) = 0.618, and the same
+setting with its integral path is past it. To avoid these pairings the host writes:
+
+* for a shorter period, CRGAIN first and then PILOT;
+* for a longer period, PILOT first and then CRGAIN, once a frame start has passed.
+
+The host can tell that a frame start has passed from STATUS. A STATUS read that the top stop accepts after
+the PILOT write's ack comes after the write was performed, because the stop refuses it while the write is
+outstanding. Once the pilots seen count has grown by more than the number of pilots in one frame at the
+old period (ceil(L / P) for frames of L symbols) since that read, a frame start has passed. For example,
+from P = 8 to P = 64 with frames of 1,024 symbols the host writes PILOT, reads STATUS, waits until the count
+has grown by more than 128, and then writes CRGAIN 0x0900. A change within one row of the table needs no
+CRGAIN write. Before the first frame start after a core reset no pilot is taken, so the order of the two
+writes is then free.
 
 Exchanged polarizations
 -----------------------
