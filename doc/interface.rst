@@ -145,7 +145,8 @@ Top register map (hop 0)
 =================  ==========  ======  ===========  =======================================================
 Address            Name        Access  Reset        Fields
 =================  ==========  ======  ===========  =======================================================
-0x000 to 0x0FF     PILOT_X     rw      kept         X pilot memory word, four pilots of {Q[3:0], I[3:0]}
+0x000 to 0x0FF     PILOT_X     rw      kept         X pilot memory word, four pilots of {Q[3:0], I[3:0]};
+                                                    the X sequence must differ from the Y sequence
 0x100 to 0x1FF     PILOT_Y     rw      kept         Y pilot memory word, likewise
 0x200 + b          TAP         rw      spike        write: data[7:0] = tap b, sets A = tap << 19;
                                                     read: {4'b0, A[26:7], tap[7:0]}
@@ -166,7 +167,10 @@ other              none        none                 write ignored (acked), read 
 =================  ==========  ======  ===========  =======================================================
 
 "kept" means that a core reset leaves the pilot memories unchanged. Their contents after power-up are
-undefined, so every pilot that a frame uses must be written before traffic with frames. "spike" means 64 for
+undefined, so every pilot that a frame uses must be written before traffic with frames. The X and Y
+sequences must differ within the bound that the Watrous-EQ specification gives (Exchanged polarizations,
+Pilot sequences) over any 16 consecutive pilots, and a frame must hold at least two pilots, or the exchange
+detector cannot tell the lanes apart. "spike" means 64 for
 the four main taps h(i,i,``MAIN``) and 0 for every other tap. Tap addresses at b = 16 x ``TAPS`` and above
 (0x290 to 0x2FF at ``TAPS`` = 9) are ignored on write and read 0. Bits outside the listed fields read 0.
 CTRL's MU is two's complement in four bits, so for example a write of 0xFFFFFFFF reads back 0x3F7 (MU -1), and

@@ -365,6 +365,26 @@ signs to about a third of own, and with the lanes exchanged the ratio is about t
 in the acquisition run, and with 100 kHz of linewidth, the ratio other / own stays between 0.26 and 0.35,
 and with the link rotated by 90 degrees it is about 3 until E toggles.
 
+Pilot sequences. The detector can tell the lanes apart only if the X and Y pilot sequences differ. Over a
+window let R = sum of a b*, Ea = sum of a a* and Eb = sum of b b*. With the lanes exchanged and a lane gain
+g, own is about 2 g mag(R) and other about g (Ea + Eb). Since mag() reads between 1 and 1.118 times the true
+magnitude, such a window counts as exchanged whatever the angle of R only if Ea + Eb > 1.5 x 1.118 x 2 times
+the magnitude of R, that is if the magnitude of R is below 0.30 (Ea + Eb). Equal sequences, and b = +-a or
++-j a, give R = Ea and own = other, so the exchange is never declared. Both loops then lock on the
+exchanged lanes, STATUS bit 1 stays 0 and ``sym_x*`` carries the sent Y.
+
+The host must therefore load X and Y sequences for which the magnitude of R is at most (Ea + Eb) / 4 over
+any 16 consecutive pilots as the detector takes them. That is half the pilot power of one polarization for
+pilots of one level. A window runs across frame starts, where the sequence starts again at pilot 0. At the
+bound an exchanged window gives other / own of at least 1 / (1.118 x 0.5) = 1.79 without noise, against the
+1.5 that the rule needs, and a window with the lanes in place gives at most 0.56. A frame must hold at
+least two pilots (be longer than P symbols). With one pilot per frame every window holds the same pilot
+16 times and R = 16 a0 b0*, which breaks the bound for pilots of one level. With two, every window holds
+each pilot 8 times, and pilots of one level meet the bound only with a1 b1* = -a0 b0*, for example X pilots
+(5, 5) and (5, 5) with Y pilots (5, 5) and (-5, -5) as (I, Q). Random pilots of level +-5 break the bound
+in about 1.5% of windows. On an exchanged link such a window may fail to count, which only restarts the
+count of three, while a sequence that breaks the bound in every window never lets the exchange be declared.
+
 Timing. For the last pilot of a window in slot m, E toggles at the clock edge that ends cycle m + 12. A
 pilot in slot m' takes E from cycle m' + 6, its products are registered at the end of m' + 7 and added at
 the end of m' + 8. The edge that toggles E also clears the sums and the pilot count, and drops every pilot
