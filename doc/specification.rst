@@ -736,15 +736,20 @@ reset_restart       the default configuration from reset, restarted in the first
 resets              each reset alone in mid-traffic, with a ring access in the first cycle after it ends
 ring collisions     tap write against update, pilot write against pilot read, back-to-back accesses to
                     one stop, hop addressing of each slice with the other three unchanged
-rotation0,          acquisition from the reset spikes with the link rotated by 0, 30, 60 and 90 degrees,
-rotation30,         and with X and Y exchanged, through CMA, MMA and DD with pilots every 16 symbols:
-rotation60,         no exchange declared at 0 and 30 degrees, an exchange declared at 60 and 90
-rotation90,         degrees and for the exchange, with STATUS bit 1 read back at the end
-exchange
-linewidth           acquisition with 100 kHz of laser linewidth at the reset carrier gains
+links               acquisition from the reset spikes with the link rotated by 0, 30, 60 and 90 degrees
+                    and with X and Y exchanged (cases rotation0 to rotation90 and exchange), through
+                    CMA, MMA and DD with pilots every 16 symbols. No exchange is declared at 0 and 30
+                    degrees, and one is declared at 60 and 90 degrees and for the exchange, which
+                    STATUS bit 1 shows. Each lane must carry its sent polarization. The linewidth case
+                    acquires with 100 kHz of laser linewidth at the reset carrier gains. The exchange
+                    case runs once more with exchange detection off, where STATUS bit 1 must stay 0,
+                    and then on, where it must read 1 after the last 600 input cycles.
 ==================  ===============================================================================
 
-The cases of the last two rows are written by the model, and the testbench has no runs for them yet.
+The ``links`` run drives all six cases in one simulation, each after a core reset, and compares their
+symbols bit for bit and their read-back like every other run. The Testbench notes (Runs) give its check of
+the sent polarizations. No run changes the pilot period or the carrier gains in traffic, and every case
+that writes PILOT or CRGAIN does so before its first frame.
 
 Not checked by the model: the ring's frame timing, the handshake, refusals and resets other than a whole core
 reset. The interface document gives these outcomes, and the testbench checks them.
@@ -802,7 +807,8 @@ Exchanged polarizations (closed). Blind acquisition could converge with X and Y 
 carrier loop locked. The carrier recovery now detects the exchange from the pilots and corrects it by
 exchanging the loops' pilots and the symbol output lanes (Exchanged polarizations). The Model convergence
 record shows the 90 degree and exchanged links locked with the sent X on ``sym_x*``, and no exchange
-declared at 0 degrees, and the cases rotation0 to rotation90 and exchange hold the same runs.
+declared at 0 degrees. The cases rotation0 to rotation90 and exchange hold the same links, and the
+testbench's ``links`` run drives them on the RTL.
 
 The adaptation is slow (narrowed). With the earlier step range a tap moved by at most 1/16 of its LSB per
 cycle, and the 30 and 60 degree links did not separate within 4,000 input cycles. MU now reaches -4, one
@@ -818,7 +824,10 @@ the 1,500 cycles of the polarization cases the 30 and 60 degree links reach DD w
 Carrier loop bandwidth (closed). The fixed 12-bit shift of pe limited the loop to a few kilohertz of
 laser linewidth. The shift is now 16, the largest that the phase word holds, and the gain settings of the
 Loop gains table follow 100 kHz at pilot periods 8 to 64, with the setting for period 32 as the reset value.
-The Model convergence record shows the runs, and the linewidth case holds one at the reset gains.
+The Model convergence record shows the runs, and the linewidth case holds one at the reset gains, which the
+testbench's ``links`` run drives. The other rows' gains run in the bench only on links with the acquisition
+link's small phase noise (periods 9 and 10 in ``pilot9`` and ``pilot10``, 16 in ``gaps`` and the polarization
+cases), the period-64 setting in none, so their 100 kHz tracking is shown in the model's record alone.
 
 The exchange detector at 30 and 60 degrees. The detector judges only which lane holds more of which
 polarization, and leaves the separation to the equalizer. At 30 degrees it declares no exchange, and at 60
