@@ -185,8 +185,9 @@ specification, Exchanged polarizations). It is 0 after a core reset, and the det
 pilots show the X and Y lanes of the equalizer exchanged. While it is 1, the symbol bus exchanges the lanes,
 so ``sym_x*`` still carries the sent X, but the taps, accumulators and FREQ registers are read as the
 equalizer holds them: the taps of outputs 0 and 1 and FREQ_X belong to the lane that carries the sent Y.
-With CTRL bit 9 at 0 (or CR enable at 0) the detector stops and the bit keeps its value until the next core
-reset, so a host can freeze the decision once the link is up. The bit is never written by the host.
+With CTRL bit 9 at 0 (or CR enable at 0) the detector stops and the bit keeps its value, so a host can freeze
+the decision once the link is up. A core reset clears the bit, and once both CTRL bits are set again the
+detector starts new windows and can toggle it. The bit is never written by the host.
 
 Slice register map (hop 1 to 4)
 -------------------------------
@@ -256,6 +257,11 @@ two reads of the same address by two frames  the first is accepted and the secon
                                              and SYM_COUNT may differ
 tap read and the same cycle's update         the read returns the tap and accumulator of one cycle, before or
                                              after that update, never a mix
+CTRL write that clears bit 8 or 9 and a      the toggle takes place. STATUS bit 1 changes at the edge that
+toggle of the exchange state at the edge     performs the write and keeps the new value while detection is
+that performs the write                      off. A toggle due at a later edge is lost with the window that
+                                             the write clears. The host reads STATUS bit 1 after the write
+                                             to learn the value that it froze.
 request while its core domain is in reset    refused
 frame at ``ring_in`` while the ring is in    ignored, no response
 reset

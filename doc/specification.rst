@@ -385,16 +385,29 @@ each pilot 8 times, and pilots of one level meet the bound only with a1 b1* = -a
 in about 1.5% of windows. On an exchanged link such a window may fail to count, which only restarts the
 count of three, while a sequence that breaks the bound in every window never lets the exchange be declared.
 
-Timing. For the last pilot of a window in slot m, E toggles at the clock edge that ends cycle m + 12. A
-pilot in slot m' takes E from cycle m' + 6, its products are registered at the end of m' + 7 and added at
-the end of m' + 8. The edge that toggles E also clears the sums and the pilot count, and drops every pilot
-that is in the detector at that edge (slots m + 4 to m + 6), since those took the pilots before the toggle.
-The next window starts with the first pilot from slot m + 7 on. The symbols of slot c leave exchanged when E
-is 1 in cycle c + 6, the cycle in which the symbol registers take them.
+Timing. A window is a count of 16 pilots in the order in which they reach the detector. Windows are not
+tied to frames and run across frame starts. The first window after a core reset, or after the detector is
+turned on, starts with the first pilot that reaches it while it runs. A pilot in slot m' takes E from
+cycle m' + 6, its products are registered at the end of m' + 7 and added at the end of m' + 8. The edge that
+adds the 16th pilot of a window, the end of cycle m + 8 for a last pilot in slot m, also clears the sums and
+the pilot count. Every window therefore sums exactly 16 pilots, which is what keeps the 17-bit sums from
+overflowing, and the next window starts with the very next pilot, which falls in slot m + 2 or later.
+
+The window's decision follows, and for a toggle E changes at the clock edge that ends cycle m + 12. A
+decision that does not toggle E changes only the count of exchanged windows, and no pilot is lost. An edge
+that toggles E clears the sums and the pilot count once more and drops every pilot that is in the detector
+at that edge (slots m + 4 to m + 6), since those took the pilots before the toggle. The pilots of slots
+m + 1 to m + 6 are therefore lost, and the next window starts with the first pilot from slot m + 7 on. The
+symbols of slot c leave exchanged when E is 1 in cycle c + 6, the cycle in which the symbol registers take
+them.
 
 Control. The detector runs while both CR enable and exchange detection are set in CTRL. While either is 0,
 its sums, pilot count and window count are held at 0 and E keeps its value, so a host can freeze a decision
-by turning detection off. A core reset sets E to 0. STATUS bit 1 reads E.
+by turning detection off. When both are set again, the detector starts a new window and can toggle E again.
+A core reset sets E to 0. STATUS bit 1 reads E. A CTRL write that clears either bit acts from the cycle
+after the core performs it. A toggle at the edge that performs the write therefore still takes place, and E
+keeps the toggled value, while a toggle due at a later edge is lost with the window. The interface document
+gives this case among its collisions.
 
 What the host sees while E = 1. The symbol bus carries the sent X on ``sym_x*`` and the sent Y on
 ``sym_y*``. Everything else stays as the equalizer holds it: the taps of outputs 0 and 1 (XI and XQ) form
