@@ -187,7 +187,9 @@ so ``sym_x*`` still carries the sent X, but the taps, accumulators and FREQ regi
 equalizer holds them: the taps of outputs 0 and 1 and FREQ_X belong to the lane that carries the sent Y.
 With CTRL bit 9 at 0 (or CR enable at 0) the detector stops and the bit keeps its value, so a host can freeze
 the decision once the link is up. A core reset clears the bit, and once both CTRL bits are set again the
-detector starts new windows and can toggle it. The bit is never written by the host.
+detector starts new windows and can toggle it. The bit is never written by the host. On lanes without a
+signal the detector toggles it at random, so the host keeps detection off while the signal is absent, as the
+Watrous-EQ specification describes (Exchanged polarizations).
 
 Slice register map (hop 1 to 4)
 -------------------------------

@@ -409,6 +409,20 @@ after the core performs it. A toggle at the edge that performs the write therefo
 keeps the toggled value, while a toggle due at a later edge is lost with the window. The interface document
 gives this case among its collisions.
 
+Without a signal. The detector has no floor on own + other, so it judges noise as it judges a signal. On
+lanes that carry noise alone, after a loss of signal or in frames whose pilots the memories do not hold,
+the four sums are alike. For Gaussian noise and pilots of level +-5 a window then counts as exchanged with
+a probability p of about 0.22, whatever the noise power, and three in a row come with a probability of
+about 0.011. Since the count starts again after each toggle, E toggles on average once in
+(1 - p^3) / ((1 - p) p^3) = 113 windows, about 14,500 input cycles at P = 32. STATUS bit 1 and the symbol
+lanes then change at random. When the signal returns, a wrong E is set right after three windows (384
+input cycles at P = 32), and the loops follow the wrong pilots until then. Lanes that carry zero give zero
+sums and never count.
+
+The host therefore turns exchange detection on only while the signal is present and the pilot memories
+hold the link's sequences, and clears CTRL bit 9 when the receiver reports a loss of signal, which freezes
+E. It takes STATUS bit 1 as the state of the link only once the link holds in DD.
+
 What the host sees while E = 1. The symbol bus carries the sent X on ``sym_x*`` and the sent Y on
 ``sym_y*``. Everything else stays as the equalizer holds it: the taps of outputs 0 and 1 (XI and XQ) form
 the sent Y, those of outputs 2 and 3 the sent X, FREQ_X reads the loop on the X lane, which follows the
