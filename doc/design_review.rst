@@ -114,9 +114,11 @@ README, and the flow and sign-off runs in the records that the table of runs lis
      - Blind acquisition can lock with X and Y exchanged. A 90 degree polarization rotation passes the reset
        spikes, the modulus-only errors accept it, and the X carrier loop then compares Y data with X pilots.
      - high
-     - Still open. The pilots can detect the exchange, but no detection or correction is built yet.
-     - The Model convergence record's run with exchanged polarizations shows the case on the model, which
-       the RTL matches bit for bit. Listed as an open point in the specification.
+     - The carrier recovery detects the exchange from the pilots and corrects it by exchanging the loops'
+       pilots and the symbol output lanes (specification, Exchanged polarizations). Cases 19 to 23 below
+       come from the review of this change.
+     - Bench run ``links`` (exchange declared for rotation60, rotation90 and exchange, and the sent X on
+       ``sym_x*``); the Model convergence record's polarization runs.
    * - 15
      - Shifting the merged gradient right before accumulation drops its low bits, so a zero-mean gradient
        adds about -0.5 LSB per cycle and every tap drifts.
@@ -157,3 +159,110 @@ README, and the flow and sign-off runs in the records that the table of runs lis
      - The synchronized core reset is stretched to 64 core cycles, so every ring stop sees it and cancels its
        outstanding transfer.
      - Bench run ``core_reset`` (short pulse case).
+
+Review of the changed architecture
+----------------------------------
+
+A later change let the carrier recovery detect and correct exchanged polarizations, set the carrier loop
+gains by pilot period with a 16-bit shift of pe, and extended the tap step range to MU -4. It had the same
+review, by a reviewer who had no part in it and had only the requirements, the specification and the
+interface. The RTL was frozen by then, so every fix below states what the design does or what the host
+must do. Cases 19 to 23 are the faults that the review reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 19
+     - A new pilot period waits for the next frame start, but a CRGAIN write acts on the next pilot. A
+       change from period 8 to 64 that writes the gains first runs period 8 with KP 0 and KI 9, where a
+       correction first reaches the fifth pilot after the one that made it. The loop x(n+1) = x(n) -
+       0.61 x(n-4) has its limit at 2 sin(pi/18) = 0.347, so the error grows by 1.094 per pilot (82
+       degrees RMS at 100 kHz). From period 16 the limit is 0.618, and the integral path takes the loop
+       past it (1.0145 per pilot, 23 degrees RMS). Writing PILOT first meets the same pairing from 64 to
+       8. The interface's PILOT row did not say that the period waits for the frame start.
+     - medium
+     - The interface's PILOT and CRGAIN rows and the specification (Carrier recovery) state when each
+       write takes effect. The Loop gains section gives the host's order: for a shorter period CRGAIN
+       first, for a longer period PILOT first and CRGAIN once the STATUS pilot count shows that a frame
+       start has passed. A row's gains are safe at any longer period, so the loop never runs a period with
+       a longer period's gains. The RTL is unchanged.
+     - Reasoning only. No bench or model run changes the pilot period in traffic, and every case that
+       writes PILOT or CRGAIN does so before its first frame. The rows of the Loop gains table other than period 32
+       are shown at 100 kHz only in the Model convergence record. The bench runs the settings of periods
+       9, 10 and 16 bit for bit on the acquisition link's small phase noise, the reset setting at 100 kHz
+       in the linewidth case of ``links``, and the period-64 setting in no run.
+   * - 20
+     - At 90 degrees a window counts as exchanged only if the sum of a b* over its 16 pilots is below
+       about 0.6 to 0.75 of the sum of a a* in magnitude, the spread coming from the magnitude
+       approximation. Equal sequences, b = +-a or +-j a, and frames with one pilot give own = other, so
+       the exchange is never declared. Both loops lock on the exchanged lanes, STATUS bit 1 stays 0 and
+       ``sym_x*`` carries the sent Y. With two pilots per frame about 75% of random pilot pairs fail.
+     - medium
+     - The specification (Exchanged polarizations, Pilot sequences) and the interface's pilot memory
+       rows require X and Y sequences whose sum of a b* is at most (Ea + Eb) / 4 in magnitude over any 16
+       consecutive pilots, and at least two pilots per frame. At the bound an exchanged window gives
+       other / own of at least 1.79 against the 1.5 that the decision rule needs. Random pilots of level
+       +-5 break the bound in about 1.5% of windows, which only delays a decision.
+     - The decision rule's arithmetic only, since no run loads equal or correlated sequences. The
+       sequences of rotation60, rotation90 and exchange, which ``links`` declares exchanged, meet the
+       bound, as do those of every other case except error45. That one breaks it in 5 of the 32 windows
+       of its frame, on a link that is not exchanged, where the bound does not matter.
+   * - 21
+     - As reported from the specification, which said that the testbench had no runs for the rotation,
+       exchange and linewidth cases: the 128 symbol multiplexers, the pilot swap, the drop of pilots in
+       slots m + 4 to m + 6, the lane change at slot m + 7 and STATUS bit 1 seemed untested, and the Loop
+       gains table was tested only at period 32, in the model.
+     - high as reported
+     - The specification's text was out of date. The testbench's ``links`` run already drove the six
+       cases, and the specification (Verification) now names it. No case per row of the Loop gains table
+       is added, because the bench already runs three of the four settings bit for bit (case 19).
+     - Bench run ``links``, which passes on the RTL of commit 073ba51 in ``make access-check`` and ran
+       in the sign-off bench at commits 34010a9 and e3d2e8a (Testbench notes). Its bit-exact symbols check the symbol multiplexers, the pilot swap and the lane change from the
+       cycle of each toggle, and it checks STATUS bit 1 in every case and with detection off, and each
+       lane against its sent pilots. The drop of pilots at a toggle changes only the next window's sums,
+       and no check shows it on its own.
+   * - 22
+     - The specification said when the detector's sums clear only for an edge that toggles the state,
+       not after a window that does not toggle it, nor whether the pilots of slots m + 1 to m + 6 start
+       the next window, and its 17-bit figure assumed exactly 16 pilots per window. A CTRL write that
+       clears bit 8 or 9 in the cycle of a toggle had no stated outcome, and the interface said that
+       STATUS bit 1 keeps its value until the next core reset, which is untrue once detection is on
+       again.
+     - low
+     - The specification (Exchanged polarizations, Timing and Control) now states what the RTL does. A
+       window ends and clears at the edge that adds its 16th pilot, so the next one starts with the next
+       pilot and every window sums exactly 16, and a toggle loses the pilots of slots m + 1 to m + 6. The
+       interface's collision table gives the RTL's outcome: a toggle at the edge that performs the write
+       takes place, and the state keeps it. STATUS bit 1 is said to hold while detection is off.
+     - Bench run ``links``: the bit-exact symbols fix the cycle of each declared exchange, which depends
+       on where every window of the three starts, and its last part holds the state with detection off.
+       The collision of a CTRL write with a toggle is in no run, because the bench applies writes with
+       the input stopped.
+   * - 23
+     - On lanes with noise alone (loss of signal, or frames before the pilot memories are loaded) and
+       pilots of level +-5, a window counts as exchanged with a probability of 0.22, three in a row
+       0.011, so the state toggles about once every 90 windows (about 11,500 input cycles at period
+       32). STATUS bit 1 and the output lanes change at random, and they recover three windows after
+       the signal returns.
+     - low
+     - No floor on own + other is added, since the RTL is frozen and the host can avoid the case. The
+       specification (Exchanged polarizations, Without a signal) gives the behaviour, about once in 113
+       windows once the restart of the count after each toggle is counted, and the host's rule:
+       detection on only while the signal is present and the pilot memories hold the link's sequences,
+       off at a loss of signal, and STATUS bit 1 taken as the link's state only once DD holds.
+     - Not covered by a run. No case drives noise alone with detection on. The last part of ``links``
+       shows that detection off holds the state on an exchanged link.
+
+The reviewer found these sound: the mirror bound at MU -4 (an update of at most 2^19 moves a tap by -1 to
++1, where a shift of 12 would allow 2), the CTRL examples, the accumulator widths, the LMS stability at
+MU -4 (about 1.9 times margin at nominal input), pe within +-2040 with its shift of 16, the loop gain
+figures, the carrier loop at every setting of the Loop gains table with no slips (4.8, 5.3, 5.3 and 5.5
+degrees RMS at periods 8, 16, 32 and 64, and 6.6 and 6.8 at periods 31 and 63), the decision rule's widths
+and hysteresis, the detector's timing, the stage budgets (512 and 474 ps), the timing of the added logic and
+the scan chain figures.
