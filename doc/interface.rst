@@ -167,14 +167,13 @@ other              none        none                 write ignored (acked), read 
 =================  ==========  ======  ===========  =======================================================
 
 "kept" means that a core reset leaves the pilot memories unchanged. Their contents after power-up are
-undefined, so every pilot that a frame uses must be written before traffic with frames. The X and Y
-sequences must differ within the bound that the Watrous-EQ specification gives (Exchanged polarizations,
-Pilot sequences) over any 16 consecutive pilots, and a frame must hold at least two pilots, or the exchange
-detector cannot tell the lanes apart. "spike" means 64 for
-the four main taps h(i,i,``MAIN``) and 0 for every other tap. Tap addresses at b = 16 x ``TAPS`` and above
-(0x290 to 0x2FF at ``TAPS`` = 9) are ignored on write and read 0. Bits outside the listed fields read 0.
-CTRL's MU is two's complement in four bits, so for example a write of 0xFFFFFFFF reads back 0x3F7 (MU -1), and
-0x3B4 (MU -5) reads back 0x3C4 (MU -4).
+undefined, so every pilot that a frame uses must be written before traffic with frames. The X and Y sequences
+must differ within the bound that the Watrous-EQ specification gives (Exchanged polarizations, Pilot
+sequences) over any 16 consecutive pilots, and a frame must hold at least two pilots, or the exchange detector
+cannot tell the lanes apart. "spike" means 64 for the four main taps h(i,i,``MAIN``) and 0 for every other
+tap. Tap addresses at b = 16 x ``TAPS`` and above (0x290 to 0x2FF at ``TAPS`` = 9) are ignored on write and
+read 0. Bits outside the listed fields read 0. CTRL's MU is two's complement in four bits, so for example a
+write of 0xFFFFFFFF reads back 0x3F7 (MU -1), and 0x3B4 (MU -5) reads back 0x3C4 (MU -4).
 
 STATUS counts each pilot position (at most one per window slot, for both polarizations together) after the
 first frame start, whether or not CR enable is set. Frame seen is set by the first valid window slot that

@@ -319,9 +319,10 @@ a host that uses pilots of level +-7 (twice the power) sets KP and KI one higher
 
 Changing the period in traffic. A new period waits for the next frame start and new gains act on the
 next pilot, so during a change the loop can run one period with the gains of another row for up to a
-frame. A row's gains are safe at any longer period, because a shorter period's row has the same or a
-smaller proportional gain, and at a longer period a correction reaches an earlier pilot. The reverse is
-not safe. At P = 8 a correction first reaches the fifth pilot after the one that made it, and a loop
+frame. A row's gains are safe at any longer period, because at a longer period a correction reaches an
+earlier pilot, and the integral path, which grows with the period, stays at most a quarter of the
+proportional one. The reverse is not safe, because the longer periods' rows have the larger proportional
+gains. At P = 8 a correction first reaches the fifth pilot after the one that made it, and a loop
 x(n+1) = x(n) - g x(n-4) is stable only for g < 2 sin(pi/18) = 0.347, so the period-64 setting (g = 0.61)
 diverges. At P = 16 the correction reaches the third pilot, the limit is 2 sin(pi/10) = 0.618, and the same
 setting with its integral path is past it. To avoid these pairings the host writes:
@@ -369,9 +370,9 @@ Pilot sequences. The detector can tell the lanes apart only if the X and Y pilot
 window let R = sum of a b*, Ea = sum of a a* and Eb = sum of b b*. With the lanes exchanged and a lane gain
 g, own is about 2 g mag(R) and other about g (Ea + Eb). Since mag() reads between 1 and 1.118 times the true
 magnitude, such a window counts as exchanged whatever the angle of R only if Ea + Eb > 1.5 x 1.118 x 2 times
-the magnitude of R, that is if the magnitude of R is below 0.30 (Ea + Eb). Equal sequences, and b = +-a or
-+-j a, give R = Ea and own = other, so the exchange is never declared. Both loops then lock on the
-exchanged lanes, STATUS bit 1 stays 0 and ``sym_x*`` carries the sent Y.
+the magnitude of R, that is if the magnitude of R is below 0.30 (Ea + Eb). Equal sequences, and
+b = +-a or b = +-j a, give R = Ea in magnitude and own = other, so the exchange is never declared. Both
+loops then lock on the exchanged lanes, STATUS bit 1 stays 0 and ``sym_x*`` carries the sent Y.
 
 The host must therefore load X and Y sequences for which the magnitude of R is at most (Ea + Eb) / 4 over
 any 16 consecutive pilots as the detector takes them. That is half the pilot power of one polarization for
