@@ -145,7 +145,8 @@ Top register map (hop 0)
 =================  ==========  ======  ===========  =======================================================
 Address            Name        Access  Reset        Fields
 =================  ==========  ======  ===========  =======================================================
-0x000 to 0x0FF     PILOT_X     rw      kept         X pilot memory word, four pilots of {Q[3:0], I[3:0]}
+0x000 to 0x0FF     PILOT_X     rw      kept         X pilot memory word, four pilots of {Q[3:0], I[3:0]};
+                                                    the X sequence must differ from the Y sequence
 0x100 to 0x1FF     PILOT_Y     rw      kept         Y pilot memory word, likewise
 0x200 + b          TAP         rw      spike        write: data[7:0] = tap b, sets A = tap << 19;
                                                     read: {4'b0, A[26:7], tap[7:0]}
@@ -154,9 +155,10 @@ Address            Name        Access  Reset        Fields
                                                     7, a write of -8 to -5 is clamped to -4,
                                                     [8] CR enable, [9] exchange detection enable
 0x301              PILOT       rw      32           [6:0] pilot period P, a write outside 8 to 64 is clamped
-                                                    to that range
+                                                    to that range; takes effect at the next frame start
 0x302              CRGAIN      rw      0x0A01       [3:0] KP, [11:8] KI, the shifts of pe << 16 for the
-                                                    correction and the frequency step
+                                                    correction and the frequency step; takes effect at the
+                                                    next pilot's loop update, in mid-frame
 0x303              STATUS      ro      0            [31:16] pilots seen mod 2^16, [1] polarizations exchanged,
                                                     [0] frame seen
 0x304              FREQ_X      ro      0            F of the X lane's loop, sign-extended to 32 bits
@@ -165,11 +167,13 @@ other              none        none                 write ignored (acked), read 
 =================  ==========  ======  ===========  =======================================================
 
 "kept" means that a core reset leaves the pilot memories unchanged. Their contents after power-up are
-undefined, so every pilot that a frame uses must be written before traffic with frames. "spike" means 64 for
-the four main taps h(i,i,``MAIN``) and 0 for every other tap. Tap addresses at b = 16 x ``TAPS`` and above
-(0x290 to 0x2FF at ``TAPS`` = 9) are ignored on write and read 0. Bits outside the listed fields read 0.
-CTRL's MU is two's complement in four bits, so for example a write of 0xFFFFFFFF reads back 0x3F7 (MU -1), and
-0x3B4 (MU -5) reads back 0x3C4 (MU -4).
+undefined, so every pilot that a frame uses must be written before traffic with frames. The X and Y sequences
+must differ within the bound that the Watrous-EQ specification gives (Exchanged polarizations, Pilot
+sequences) over any 16 consecutive pilots, and a frame must hold at least two pilots, or the exchange detector
+cannot tell the lanes apart. "spike" means 64 for the four main taps h(i,i,``MAIN``) and 0 for every other
+tap. Tap addresses at b = 16 x ``TAPS`` and above (0x290 to 0x2FF at ``TAPS`` = 9) are ignored on write and
+read 0. Bits outside the listed fields read 0. CTRL's MU is two's complement in four bits, so for example a
+write of 0xFFFFFFFF reads back 0x3F7 (MU -1), and 0x3B4 (MU -5) reads back 0x3C4 (MU -4).
 
 STATUS counts each pilot position (at most one per window slot, for both polarizations together) after the
 first frame start, whether or not CR enable is set. Frame seen is set by the first valid window slot that
@@ -180,8 +184,11 @@ specification, Exchanged polarizations). It is 0 after a core reset, and the det
 pilots show the X and Y lanes of the equalizer exchanged. While it is 1, the symbol bus exchanges the lanes,
 so ``sym_x*`` still carries the sent X, but the taps, accumulators and FREQ registers are read as the
 equalizer holds them: the taps of outputs 0 and 1 and FREQ_X belong to the lane that carries the sent Y.
-With CTRL bit 9 at 0 (or CR enable at 0) the detector stops and the bit keeps its value until the next core
-reset, so a host can freeze the decision once the link is up. The bit is never written by the host.
+With CTRL bit 9 at 0 (or CR enable at 0) the detector stops and the bit keeps its value, so a host can freeze
+the decision once the link is up. A core reset clears the bit, and once both CTRL bits are set again the
+detector starts new windows and can toggle it. The bit is never written by the host. On lanes without a
+signal the detector toggles it at random, so the host keeps detection off while the signal is absent, as the
+Watrous-EQ specification describes (Exchanged polarizations).
 
 Slice register map (hop 1 to 4)
 -------------------------------
@@ -203,6 +210,12 @@ Configuration writes take effect on the first window slot that reaches the unit 
 write. Which slot that is relative to live traffic is not specified, so the testbench applies a write after
 at least 40 idle input cycles and keeps at least 40 more before traffic resumes. CTRL's mode and adapt
 enable travel with the phase, so all four slices change on the same slot.
+
+PILOT is read only at a frame start, so its write takes effect at the first frame start that reaches the
+carrier recovery after the core performs it, and the frame in progress keeps the old period. CRGAIN is read
+at every update of the carrier loops, so its write acts from the next pilot whose phase error reaches the
+loop filter. A period change in traffic therefore needs the write order that the Watrous-EQ specification
+gives (Carrier recovery, Loop gains).
 
 Resets at the ports
 -------------------
@@ -245,6 +258,11 @@ two reads of the same address by two frames  the first is accepted and the secon
                                              and SYM_COUNT may differ
 tap read and the same cycle's update         the read returns the tap and accumulator of one cycle, before or
                                              after that update, never a mix
+CTRL write that clears bit 8 or 9 and a      the toggle takes place. STATUS bit 1 changes at the edge that
+toggle of the exchange state at the edge     performs the write and keeps the new value while detection is
+that performs the write                      off. A toggle due at a later edge is lost with the window that
+                                             the write clears. The host reads STATUS bit 1 after the write
+                                             to learn the value that it froze.
 request while its core domain is in reset    refused
 frame at ``ring_in`` while the ring is in    ignored, no response
 reset

@@ -240,8 +240,11 @@ Carrier recovery
 Frames and pilots. The symbol index within a frame is s = 4 * nv + k, where nv counts valid window slots since
 the slot whose aligned cycle carried ``smp_sof`` (that slot has nv = 0) and k is the slice. Before the first
 sof after a core reset no symbol is a pilot. A symbol is a pilot when s mod P = 0, with the pilot period P
-from 8 to 64, so at most one pilot falls in a window slot. A new P takes effect at the next frame start,
-because the pilot positions are counted from the frame start rather than divided. Pilot number q = (s / P) mod 1024, rounded down.
+from 8 to 64, so at most one pilot falls in a window slot. Pilot number q = (s / P) mod 1024, rounded down.
+The pilot positions are counted from the frame start rather than divided, so P is read only at a frame
+start and holds for that whole frame. A PILOT write therefore takes effect at the first frame start that
+reaches the carrier recovery after the core performs the write, and the frame in progress keeps the old
+period to its end.
 Both polarizations have pilots at the same positions, X pilots in the X memory and Y pilots in the Y memory.
 
 The pilot memories are two 256x32 SRAMs. Pilot q sits in word q >> 2, lane q & 3, and lane l holds bits
@@ -278,6 +281,10 @@ cycle u + 1 is the phase of symbol k of slot u - 1. So the phase advances by F p
 valid slots. A pilot in slot m changes F for the k * F offsets from slot m + 8 on and the base from slot
 m + 9 on. While CR enable is 0, F, PB and C are held at 0.
 
+KP and KI are read at every update, not at a frame start. A CRGAIN write therefore acts from the first pe
+that is in the pe register after the core performs the write, in mid-frame, and pilots whose slots are
+already in the pipeline get the new gains.
+
 Cosine and sine come from a generated table of 256 entries. With idx = ((phi_k + 2^19) >>> 20) mod 256,
 cos = round(255 * cos(2 pi idx / 256)) and sin = round(255 * sin(2 pi idx / 256)), rounded half away from zero.
 The phases reach the slices' phase registers for slot c in cycle c + 4 through the top's broadcast stages.
@@ -310,6 +317,28 @@ DD error stays above that link's. About 4 degrees of it is the drift of the phas
 which no gain setting removes. The gains scale with the pilot power, so
 a host that uses pilots of level +-7 (twice the power) sets KP and KI one higher than the table.
 
+Changing the period in traffic. A new period waits for the next frame start and new gains act on the
+next pilot, so during a change the loop can run one period with the gains of another row for up to a
+frame. A row's gains are safe at any longer period, because at a longer period a correction reaches an
+earlier pilot, and the integral path, which grows with the period, stays at most a quarter of the
+proportional one. The reverse is not safe, because the longer periods' rows have the larger proportional
+gains. At P = 8 a correction first reaches the fifth pilot after the one that made it, and a loop
+x(n+1) = x(n) - g x(n-4) is stable only for g < 2 sin(pi/18) = 0.347, so the period-64 setting (g = 0.61)
+diverges. At P = 16 the correction reaches the third pilot, the limit is 2 sin(pi/10) = 0.618, and the same
+setting with its integral path is past it. To avoid these pairings the host writes:
+
+* for a shorter period, CRGAIN first and then PILOT;
+* for a longer period, PILOT first and then CRGAIN, once a frame start has passed.
+
+The host can tell that a frame start has passed from STATUS. A STATUS read that the top stop accepts after
+the PILOT write's ack comes after the write was performed, because the stop refuses it while the write is
+outstanding. Once the pilots seen count has grown by more than the number of pilots in one frame at the
+old period (ceil(L / P) for frames of L symbols) since that read, a frame start has passed. For example,
+from P = 8 to P = 64 with frames of 1,024 symbols the host writes PILOT, reads STATUS, waits until the count
+has grown by more than 128, and then writes CRGAIN 0x0900. A change within one row of the table needs no
+CRGAIN write. Before the first frame start after a core reset no pilot is taken, so the order of the two
+writes is then free.
+
 Exchanged polarizations
 -----------------------
 
@@ -337,16 +366,63 @@ signs to about a third of own, and with the lanes exchanged the ratio is about t
 in the acquisition run, and with 100 kHz of linewidth, the ratio other / own stays between 0.26 and 0.35,
 and with the link rotated by 90 degrees it is about 3 until E toggles.
 
-Timing. For the last pilot of a window in slot m, E toggles at the clock edge that ends cycle m + 12. A
-pilot in slot m' takes E from cycle m' + 6, its products are registered at the end of m' + 7 and added at
-the end of m' + 8. The edge that toggles E also clears the sums and the pilot count, and drops every pilot
-that is in the detector at that edge (slots m + 4 to m + 6), since those took the pilots before the toggle.
-The next window starts with the first pilot from slot m + 7 on. The symbols of slot c leave exchanged when E
-is 1 in cycle c + 6, the cycle in which the symbol registers take them.
+Pilot sequences. The detector can tell the lanes apart only if the X and Y pilot sequences differ. Over a
+window let R = sum of a b*, Ea = sum of a a* and Eb = sum of b b*. With the lanes exchanged and a lane gain
+g, own is about 2 g mag(R) and other about g (Ea + Eb). Since mag() reads between 1 and 1.118 times the true
+magnitude, such a window counts as exchanged whatever the angle of R only if Ea + Eb > 1.5 x 1.118 x 2 times
+the magnitude of R, that is if the magnitude of R is below 0.30 (Ea + Eb). Equal sequences, and
+b = +-a or b = +-j a, give R = Ea in magnitude and own = other, so the exchange is never declared. Both
+loops then lock on the exchanged lanes, STATUS bit 1 stays 0 and ``sym_x*`` carries the sent Y.
+
+The host must therefore load X and Y sequences for which the magnitude of R is at most (Ea + Eb) / 4 over
+any 16 consecutive pilots as the detector takes them. That is half the pilot power of one polarization for
+pilots of one level. A window runs across frame starts, where the sequence starts again at pilot 0. At the
+bound an exchanged window gives other / own of at least 1 / (1.118 x 0.5) = 1.79 without noise, against the
+1.5 that the rule needs, and a window with the lanes in place gives at most 0.56. A frame must hold at
+least two pilots (be longer than P symbols). With one pilot per frame every window holds the same pilot
+16 times and R = 16 a0 b0*, which breaks the bound for pilots of one level. With two, every window holds
+each pilot 8 times, and pilots of one level meet the bound only with a1 b1* = -a0 b0*, for example X pilots
+(5, 5) and (5, 5) with Y pilots (5, 5) and (-5, -5) as (I, Q). Random pilots of level +-5 break the bound
+in about 1.5% of windows. On an exchanged link such a window may fail to count, which only restarts the
+count of three, while a sequence that breaks the bound in every window never lets the exchange be declared.
+
+Timing. A window is a count of 16 pilots in the order in which they reach the detector. Windows are not
+tied to frames and run across frame starts. The first window after a core reset, or after the detector is
+turned on, starts with the first pilot that reaches it while it runs. A pilot in slot m' takes E from
+cycle m' + 6, its products are registered at the end of m' + 7 and added at the end of m' + 8. The edge that
+adds the 16th pilot of a window, the end of cycle m + 8 for a last pilot in slot m, also clears the sums and
+the pilot count. Every window therefore sums exactly 16 pilots, which is what keeps the 17-bit sums from
+overflowing, and the next window starts with the very next pilot, which falls in slot m + 2 or later.
+
+The window's decision follows, and for a toggle E changes at the clock edge that ends cycle m + 12. A
+decision that does not toggle E changes only the count of exchanged windows, and no pilot is lost. An edge
+that toggles E clears the sums and the pilot count once more and drops every pilot that is in the detector
+at that edge (slots m + 4 to m + 6), since those took the pilots before the toggle. The pilots of slots
+m + 1 to m + 6 are therefore lost, and the next window starts with the first pilot from slot m + 7 on. The
+symbols of slot c leave exchanged when E is 1 in cycle c + 6, the cycle in which the symbol registers take
+them.
 
 Control. The detector runs while both CR enable and exchange detection are set in CTRL. While either is 0,
 its sums, pilot count and window count are held at 0 and E keeps its value, so a host can freeze a decision
-by turning detection off. A core reset sets E to 0. STATUS bit 1 reads E.
+by turning detection off. When both are set again, the detector starts a new window and can toggle E again.
+A core reset sets E to 0. STATUS bit 1 reads E. A CTRL write that clears either bit acts from the cycle
+after the core performs it. A toggle at the edge that performs the write therefore still takes place, and E
+keeps the toggled value, while a toggle due at a later edge is lost with the window. The interface document
+gives this case among its collisions.
+
+Without a signal. The detector has no floor on own + other, so it judges noise as it judges a signal. On
+lanes that carry noise alone, after a loss of signal or in frames whose pilots the memories do not hold,
+the four sums are alike. For Gaussian noise and pilots of level +-5 a window then counts as exchanged with
+a probability p of about 0.22, whatever the noise power, and three in a row come with a probability of
+about 0.011. Since the count starts again after each toggle, E toggles on average once in
+(1 - p^3) / ((1 - p) p^3) = 113 windows, about 14,500 input cycles at P = 32. STATUS bit 1 and the symbol
+lanes then change at random. When the signal returns, a wrong E is set right after three windows (384
+input cycles at P = 32), and the loops follow the wrong pilots until then. Lanes that carry zero give zero
+sums and never count.
+
+The host therefore turns exchange detection on only while the signal is present and the pilot memories
+hold the link's sequences, and clears CTRL bit 9 when the receiver reports a loss of signal, which freezes
+E. It takes STATUS bit 1 as the state of the link only once the link holds in DD.
 
 What the host sees while E = 1. The symbol bus carries the sent X on ``sym_x*`` and the sent Y on
 ``sym_y*``. Everything else stays as the equalizer holds it: the taps of outputs 0 and 1 (XI and XQ) form
@@ -688,15 +764,20 @@ reset_restart       the default configuration from reset, restarted in the first
 resets              each reset alone in mid-traffic, with a ring access in the first cycle after it ends
 ring collisions     tap write against update, pilot write against pilot read, back-to-back accesses to
                     one stop, hop addressing of each slice with the other three unchanged
-rotation0,          acquisition from the reset spikes with the link rotated by 0, 30, 60 and 90 degrees,
-rotation30,         and with X and Y exchanged, through CMA, MMA and DD with pilots every 16 symbols:
-rotation60,         no exchange declared at 0 and 30 degrees, an exchange declared at 60 and 90
-rotation90,         degrees and for the exchange, with STATUS bit 1 read back at the end
-exchange
-linewidth           acquisition with 100 kHz of laser linewidth at the reset carrier gains
+links               acquisition from the reset spikes with the link rotated by 0, 30, 60 and 90 degrees
+                    and with X and Y exchanged (cases rotation0 to rotation90 and exchange), through
+                    CMA, MMA and DD with pilots every 16 symbols. No exchange is declared at 0 and 30
+                    degrees, and one is declared at 60 and 90 degrees and for the exchange, which
+                    STATUS bit 1 shows. Each lane must carry its sent polarization. The linewidth case
+                    acquires with 100 kHz of laser linewidth at the reset carrier gains. The exchange
+                    case runs once more with exchange detection off, where STATUS bit 1 must stay 0,
+                    and then on, where it must read 1 after the last 600 input cycles.
 ==================  ===============================================================================
 
-The cases of the last two rows are written by the model, and the testbench has no runs for them yet.
+The ``links`` run drives all six cases in one simulation, each after a core reset, and compares their
+symbols bit for bit and their read-back like every other run. The Testbench notes (Runs) give its check of
+the sent polarizations. No run changes the pilot period or the carrier gains in traffic, and every case
+that writes PILOT or CRGAIN does so before its first frame.
 
 Not checked by the model: the ring's frame timing, the handshake, refusals and resets other than a whole core
 reset. The interface document gives these outcomes, and the testbench checks them.
@@ -754,7 +835,8 @@ Exchanged polarizations (closed). Blind acquisition could converge with X and Y 
 carrier loop locked. The carrier recovery now detects the exchange from the pilots and corrects it by
 exchanging the loops' pilots and the symbol output lanes (Exchanged polarizations). The Model convergence
 record shows the 90 degree and exchanged links locked with the sent X on ``sym_x*``, and no exchange
-declared at 0 degrees, and the cases rotation0 to rotation90 and exchange hold the same runs.
+declared at 0 degrees. The cases rotation0 to rotation90 and exchange hold the same links, and the
+testbench's ``links`` run drives them on the RTL.
 
 The adaptation is slow (narrowed). With the earlier step range a tap moved by at most 1/16 of its LSB per
 cycle, and the 30 and 60 degree links did not separate within 4,000 input cycles. MU now reaches -4, one
@@ -770,7 +852,10 @@ the 1,500 cycles of the polarization cases the 30 and 60 degree links reach DD w
 Carrier loop bandwidth (closed). The fixed 12-bit shift of pe limited the loop to a few kilohertz of
 laser linewidth. The shift is now 16, the largest that the phase word holds, and the gain settings of the
 Loop gains table follow 100 kHz at pilot periods 8 to 64, with the setting for period 32 as the reset value.
-The Model convergence record shows the runs, and the linewidth case holds one at the reset gains.
+The Model convergence record shows the runs, and the linewidth case holds one at the reset gains, which the
+testbench's ``links`` run drives. The other rows' gains run in the bench only on links with the acquisition
+link's small phase noise (periods 9 and 10 in ``pilot9`` and ``pilot10``, 16 in ``gaps`` and the polarization
+cases), the period-64 setting in none, so their 100 kHz tracking is shown in the model's record alone.
 
 The exchange detector at 30 and 60 degrees. The detector judges only which lane holds more of which
 polarization, and leaves the separation to the equalizer. At 30 degrees it declares no exchange, and at 60
