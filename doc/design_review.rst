@@ -29,8 +29,8 @@ README, and the flow and sign-off runs in the records that the table of runs lis
      - high
      - 184.1 x 92.1 um from (78,000 x 0.12 x 1.15 + 409) / 0.66, reset from the first synthesis.
      - Floorplan and scan check at placement, in CI (Floorplan and scan check record). It does not read
-       the routed layout. The routed slice stands at 62.7% in the main build of commit e659a51 (Last misses
-       record).
+       the routed layout. The slice was later set to the 66% outline, and the routed slice stands at 66.0%
+       (Closure record).
    * - 3
      - The four slices are one netlist without a parameter, so a ring write to one slice reached all four
        and a read got four responses.
