@@ -8,7 +8,10 @@ set black_boxes {weq_slice}
 # Floorplan. The die follows from the slice outline: two rows of slices
 # around the spine, with channels between them and at the die edges.
 set block_master weq_slice
-set spine_rows 278
+# The spine's routing has room at 75 um, but its placement packed bins
+# beside it above the floorplan check's limit at 278 and 285 rows; 292 rows
+# (78.84 um) kept every bin within it.
+set spine_rows 292
 set edge_rows 15
 set edge_sites 74
 set middle_sites 148
