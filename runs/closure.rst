@@ -109,7 +109,8 @@ stripes, at most 2.9 ps at SS and 7.0 ps at FF.
 Spine height
 ------------
 
-The spine stays at 278 rows (75.06 um). Trial floorplans of 264 and 250 rows, on the same netlist:
+Trial floorplans of 250 and 264 rows, on the top before the RTL changes, were judged at placement and
+global route. Neither was kept:
 
 =========  ===========  ============================  ============================
 Rows       Spine (um)   Global route                  Densest 10 um bin (limit 74%)
@@ -119,8 +120,28 @@ Rows       Spine (um)   Global route                  Densest 10 um bin (limit 7
 250        67.50        not reached                   79.6%, 24 bins over
 =========  ===========  ============================  ============================
 
-The spine's routing has room to spare, but its placement does not: at 264 rows the bin beside the pilot
-memories is packed past the floorplan check's limit, so the smallest spine is set by cell density.
+The spine's routing has room to spare, but its placement does not, so the smallest spine is set by cell
+density. The RTL changes then added about 10,400 cells to the top. A first release run of commit 3210e81
+built both levels and passed the slice's sign-off checks that it reached, and its floorplan check failed
+on the top::
+
+    FAIL  density: bin at (40, 84) um is 74.1% full, above 74%
+    FAIL  density: bin at (0, 154) um is 76.7% full, above 74%
+    FAIL  density: bin at (160, 174) um is 78.2% full, above 74%
+
+The bins hold tap accumulation logic at the spine's ends and in the channel between the north slices,
+beside the spine's middle. That run was stopped before the top's sign-off, and the spine was tried again on
+the new netlist:
+
+=========  ===========  ============================  ============================  ==================
+Rows       Spine (um)   Global route                  Densest 10 um bin             Routed setup, hold
+=========  ===========  ============================  ============================  ==================
+278        75.06        no overflow, M4 47.2%         78.2% at (160, 174) um        +6.1, +13.0 ps
+285        76.95        not run                       77.5% at (160, 164) um        not run
+292        78.84        no overflow, M4 46.5%         72.8% at (320, 154) um        +10.0, +12.7 ps
+=========  ===========  ============================  ============================  ==================
+
+The spine is now 292 rows. Its die is 334.58 x 246.24 um, and the bump sites were placed again on it.
 
 Router markers
 --------------
