@@ -51,3 +51,25 @@ prove_equivalence = mkdir -p $(3)/in/synth; \
 	*) echo "FAIL: the checker stopped with exit $$status on $(1), see $(3)/run.log";; \
 	esac; \
 	exit $$status
+
+# Layout step of the ECO revision, which reads the base revision's levels
+# under BASE_ROOT and writes its own under BUILD_ROOT:
+# $(call eco_layout,LEVEL,SCRIPT,LOG,ECO_ROOT)
+eco_layout = LEVEL=$(1) BUILD_ROOT=$(4) BASE_ROOT=$(BUILD) LAYOUT_HOOKS=$(LAYOUT_HOOKS_FILE) \
+	$(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit -log $(3) $(2) > /dev/null 2>&1 || { tail -30 $(3); exit 1; }
+
+# Equivalence of an ECO netlist with its base netlist, register by register:
+# $(call prove_eco_equivalence,LEVEL,DIR,ECO_ROOT)
+# DIR is a real path that holds both netlists as in/base.v and in/eco.v.
+prove_eco_equivalence = BUILD_ROOT=$(3) tclsh tools/eco_equivalence.tcl $(1) $(2) $(THREADS) $(EQUIV_WALL_S) \
+	'$(EQUIV_CLOCKS)' > $(2)/job.log 2>&1 || { cat $(2)/job.log; echo "FAIL: no job for $(1)"; exit 1; }; \
+	cd $(2) || exit 1; \
+	$(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ]; then tail -20 run.log; fi; \
+	case $$status in \
+	0) grep -h -A1 'EQUIVALENT' run.log; echo "PASS: $(1) ECO netlist equivalent to its base netlist";; \
+	1) echo "FAIL: $(1) ECO netlist differs from its base netlist, see $(2)/report.json and $(2)/difference.vcd";; \
+	2) echo "FAIL: no answer for the $(1) ECO netlist within $(EQUIV_WALL_S) s, which is no proof";; \
+	*) echo "FAIL: the checker stopped with exit $$status on the $(1) ECO netlist, see $(2)/run.log";; \
+	esac; \
+	exit $$status
