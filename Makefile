@@ -208,6 +208,70 @@ signoff: route handoff
 	for level in $(LEVELS); do $(PYTHON) scripts/check_floorplan.py $$level || status=1; done; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --record || status=1; done; \
 	$(PYTHON) scripts/ir_sum.py || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+# ECO revision: hold at 10 ps of uncertainty and data slew within 100 ps, by a
+# script on each level's routed database of the base. Its levels are built
+# under build/eco, so that the top reads the ECO slice's abstract and GDS.
+ECO_BUILD ?= $(BUILD)/eco
+ECO_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),eco/constraints/$(level).$(mode).sdc))
+
+.PHONY: eco eco-sdc eco-equiv eco-check eco-signoff
+eco: $(addprefix eco-,$(LEVELS))
+eco-sdc: $(ECO_SDCS)
+eco-equiv: $(addprefix eco-equiv-,$(LEVELS))
+
+eco/constraints/%.sdc: constraints/%.sdc eco/make_sdc.py
+	$(PYTHON) eco/make_sdc.py $< $@
+
+define eco_rules
+.PHONY: eco-$(1) eco-equiv-$(1)
+eco-$(1): $(ECO_BUILD)/$(1)/abstract/done
+
+$(ECO_BUILD)/$(1)/stamps/eco: FORCE $(ECO_SDCS)
+	@$(PYTHON) flow/stamp.py $$@ $(COMMON) flow/corners.tcl flow/gds.py $(LAYOUT_HOOKS_FILE) flow/config/$(1).tcl \
+		eco/eco.tcl eco/$(1).tcl eco/constraints/$(1).func.sdc
+
+$(ECO_BUILD)/$(1)/13_finish.odb: $(ECO_BUILD)/$(1)/stamps/eco $(BUILD)/$(1)/13_finish.odb \
+		$(if $(filter weq_top,$(1)),$(ECO_BUILD)/weq_slice/abstract/done)
+	@mkdir -p $(ECO_BUILD)/$(1)/logs
+	$$(call eco_layout,$(1),eco/$(1).tcl,$(ECO_BUILD)/$(1)/logs/eco.log,$(ECO_BUILD))
+	@grep '^eco:' $(ECO_BUILD)/$(1)/logs/eco.log
+
+$(ECO_BUILD)/$(1)/abstract/done: $(ECO_BUILD)/$(1)/13_finish.odb eco/abstract.tcl
+	@mkdir -p $$(@D)
+	$(foreach corner,$(ABSTRACT_CORNERS),CORNER=$(corner) \
+		$(call eco_layout,$(1),eco/abstract.tcl,$(ECO_BUILD)/$(1)/logs/abstract_$(corner).log,$(ECO_BUILD)) && ) true
+	touch $$@
+
+# The ECO netlist against the base's, register by register with the scan
+# paths, and against the RTL as the base is proved
+eco-equiv-$(1): $(ECO_BUILD)/$(1)/13_finish.odb
+	rm -rf $(ECO_BUILD)/$(1)/equiv_base $(ECO_BUILD)/$(1)/equiv
+	@mkdir -p $(ECO_BUILD)/$(1)/equiv_base/in $(ECO_BUILD)/$(1)/equiv/in
+	cp $(BUILD)/$(1)/13_finish.v $(ECO_BUILD)/$(1)/equiv_base/in/base.v
+	cp $(ECO_BUILD)/$(1)/13_finish.v $(ECO_BUILD)/$(1)/equiv_base/in/eco.v
+	@$$(call prove_eco_equivalence,$(1),$$(realpath $(ECO_BUILD))/$(1)/equiv_base,$(ECO_BUILD))
+	$(PYTHON) flow/rtl_files.py $(RTL) $$(rtl_folders_$(1)) > $(ECO_BUILD)/$(1)/equiv/sources.f
+	$(PYTHON) scripts/remove_output_ports.py --top $(1) $(ECO_BUILD)/$(1)/13_finish.v $(ECO_BUILD)/$(1)/equiv/in/net.v \
+		$(EQUIV_SCAN_OUTPUTS)
+	@$$(call prove_equivalence,$(1),$(ECO_BUILD)/$(1)/equiv/sources.f,$$(realpath $(ECO_BUILD))/$(1)/equiv)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# Rules of the ECO that its sign-off configurations can't state
+eco-check: eco
+	$(PYTHON) scripts/check_eco.py --base-root $(BUILD) --eco-root $(ECO_BUILD)
+
+# Sign-off of the ECO revision, after the base's: equivalence, its own
+# checks and the command at each level, the slice first
+eco-signoff: eco
+	status=0; \
+	$(MAKE) eco-equiv || status=1; \
+	$(MAKE) eco-check || status=1; \
+	for level in $(LEVELS); do signoff run signoff/$${level}_eco.toml --record || status=1; done; \
 	exit $$status
 
 # Checks of every landing
