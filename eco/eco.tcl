@@ -56,7 +56,10 @@ proc net_pins {} {
 set eco_max_slew 100
 set eco_share 0.04
 
-# Base database, timed on extracted wires
+# Base database, timed on extracted wires. The ECO starts before fill
+# (12_eco), which differs from the finished base only by its fillers, so
+# new and resized cells find free sites without fillers being removed and
+# counted as changes, and fill is laid once over the final placement.
 set eco_dir $build_dir
 set build_dir $::env(BASE_ROOT)/$level
 open_step_corners 12_eco extraction
@@ -108,11 +111,14 @@ foreach inst [[block] getInsts] {
 }
 puts "eco: [llength $clock_nets] clock nets held"
 
-# Repair in one incremental routing session. Only the ends under the hold
+# Repair in one incremental routing session: slew, then setup where a
+# block's new views cost some, then hold. Only the ends under the hold
 # margin are padded, and only up to it, because padding on a port path adds
 # to the clock to output that the level above counts on.
 global_route -start_incremental
 repair_design
+repair_timing -setup {*}$setup_repair_options -setup_margin $eco_setup_margin -skip_cell_moves \
+    -skip_placing_again -skip_last_gasp -copy_registers off
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -setup_margin $eco_setup_margin \
     -skip_cell_moves -skip_placing_again
@@ -203,8 +209,12 @@ puts [format "eco: %d added, %d resized, %d moved, %d removed: %d of %d instance
     $added $resized $moved $removed $changes $base_instances $share [expr {100 * $eco_share}]]
 puts "eco: $flops_moved flops moved, [dict size $rerouted] nets routed again"
 
+# The router also works on every net that has a marker, so it runs only
+# when some net lost its wires.
 global_route -end_incremental -congestion_report_file $report/congestion.rpt
-detailed_route {*}$route_options -output_drc $report/drc_route.rpt
+if {[dict size $rerouted] > 0} {
+    detailed_route {*}$route_options -output_drc $report/drc_route.rpt
+}
 set violations [route_violations $report/drc.rpt]
 puts "eco: $violations router violations, $base_violations in the base"
 
