@@ -261,13 +261,28 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
+# Hand-off views of each ECO level, as for the base
+ECO_HANDOFF ?= $(HANDOFF)/eco
+.PHONY: eco-handoff $(addprefix eco-handoff-,$(LEVELS))
+eco-handoff: $(addprefix eco-handoff-,$(LEVELS))
+
+$(addprefix eco-handoff-,$(LEVELS)): eco-handoff-%: $(ECO_BUILD)/%/abstract/done
+	@mkdir -p $(ECO_HANDOFF)/$*
+	$(foreach mode,$(MODES),MODE=$(mode) HANDOFF_DIR=$(ECO_HANDOFF)/$* \
+		$(call eco_layout,$*,eco/handoff.tcl,$(ECO_BUILD)/$*/logs/handoff_$(mode).log,$(ECO_BUILD)) && ) true
+	cp $(ECO_BUILD)/$*/13_finish.gds $(ECO_HANDOFF)/$*/$*.gds
+	cp $(ECO_BUILD)/$*/13_finish.v $(ECO_HANDOFF)/$*/$*.v
+	cp $(ECO_BUILD)/$*/13_finish.spef $(ECO_HANDOFF)/$*/$*.spef
+	cp $(ECO_BUILD)/$*/abstract/$*.lef $(ECO_BUILD)/$*/abstract/$*_*.lib $(ECO_HANDOFF)/$*/
+	@ls $(ECO_HANDOFF)/$*
+
 # Rules of the ECO that its sign-off configurations can't state
 eco-check: eco
 	$(PYTHON) scripts/check_eco.py --base-root $(BUILD) --eco-root $(ECO_BUILD)
 
 # Sign-off of the ECO revision, after the base's: equivalence, its own
 # checks and the command at each level, the slice first
-eco-signoff: eco
+eco-signoff: eco eco-handoff
 	status=0; \
 	$(MAKE) eco-equiv || status=1; \
 	$(MAKE) eco-check || status=1; \
