@@ -8,12 +8,14 @@ synth = "build/weq_slice/synth/weq_slice.v"
 def = "build/eco/weq_slice/13_finish.def"
 gds = "build/eco/weq_slice/13_finish.gds"
 
-# The ECO starts from the base revision's finished layout and keeps its
-# logic, clock tree, ports, pins and outline. Cells may be added, resized
-# and moved, so placement is not kept; scripts/check_eco.py holds every
-# flop and macro to its base place.
+# The ECO starts from the base revision's routed database before fill, as
+# its script does, and keeps its logic, clock tree, ports, pins and outline.
+# Cells may be added, resized and moved, so placement is not kept, and
+# scripts/check_eco.py holds every flop and macro to its base place. The
+# finished base would serve as well, but where the ECO changes nothing it is
+# the ECO's own layout, which the check refuses as a start.
 [frozen]
-start = "build/weq_slice/13_finish.def"
+start = "build/weq_slice/12_eco.def"
 keep = ["logic", "clock_tree", "ports", "pins", "outline"]
 reason = "ECO revision of the routed base: hold at 10 ps of uncertainty and data slew within 100 ps, by added and resized cells only"
 
