@@ -1,9 +1,5 @@
-# ECO revision of a routed level: hold at 10 ps of uncertainty and data slew
-# within 100 ps, on the base revision's routed database
-#
-# The level script sets eco_hold_margin and sources this
-# file. BASE_ROOT holds the base revision's levels and BUILD_ROOT the ECO
-# revision's, so that a hardened block is read from its ECO abstract.
+# ECO revision of a routed level, read from BASE_ROOT and written to
+# BUILD_ROOT, where a hardened block's views are the ECO revision's
 
 source flow/common.tcl
 source flow/corners.tcl
