@@ -37,10 +37,13 @@ top sign-off 2     weq_top    sign-off          +2.0      0       +13.0 FF   -  
 denser mesh        weq_top    GDS               +5.4      0       +12.7 FF   0         2       14,114
 slice sign-off 4   weq_slice  sign-off          +20.7     0       +12.4 FF   -         0       7,928
 top sign-off 3     weq_top    sign-off          +5.0      0       +12.7 FF   -         0       14,063
+ECO trial          weq_slice  ECO, sign-off     +20.7     0       +7.4 FF    -         0       7,928
+ECO trial          weq_top    ECO, sign-off     +5.0      0       +7.7 FF    -         2       14,063
 =================  =========  ================  ========  ======  =========  ========  ======  ==========
 
 DRC is the router's own count at the last step reached, and in a sign-off row the markers of sign-off's
-router check; the sign-off rows' DRC decks found no error beyond a stock block's. Area is that of the
+router check (the ECO trial rows give the router's own count, because their partial runs left routing
+out, and their timing is the ECO's, with 10 ps of hold uncertainty); the sign-off rows' DRC decks found no error beyond a stock block's. Area is that of the
 level's standard cells and taps, without memories or slices. The top's synthesized
 area leaves out the slices, which it reads as black boxes.
 
@@ -64,6 +67,9 @@ Record                         What it decided
 ``last_misses.rst``            the ECO stage, the M4 keep-out at the slices' pin edges, the slice's
                                clock buffers on stripes, M2 rails in the top's spine, the slice
                                abstract's ungrown edge shapes, and the figures of the main build
+``eco_trial.rst``              the ECO revision's scripts on a copy of an earlier base build, which
+                               pad only the hold ends under the margin, so that the slice's port
+                               paths keep the top's setup
 =============================  ====================================================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by

@@ -58,9 +58,9 @@ Nets routed again             -                   2                   -         
 Flops and macros moved        -                   0 of 6,511          -                   0 of 13,927
 Setup at SS (flow)            +16.5 ps            +16.5 ps            +5.4 ps             +5.4 ps
 Hold at FF (flow)             -0.8 ps             +8.1 ps             +7.7 ps             +7.7 ps
-Setup at SS (sign-off)        -                   +20.7 ps            -                   see below
-Hold at FF (sign-off)         -                   +7.4 ps             -                   see below
-Worst data slew (sign-off)    -                   90.6 ps             -                   see below
+Setup at SS (sign-off)        -                   +20.7 ps            -                   +5.0 ps
+Hold at FF (sign-off)         -                   +7.4 ps             -                   +7.7 ps
+Worst slew (sign-off)         -                   90.6 ps             -                   92.1 ps
 Router violations             0                   0                   2                   2
 ============================  ==================  ==================  ==================  ==================
 
@@ -71,8 +71,11 @@ markers at the ``win_xi[7]`` pins of the north slices stay, as in the pending li
 Checks
 ------
 
-``signoff run signoff/weq_slice_eco.toml --only lock,design,frozen,placement,slack,electrical,sdc,goals``::
+Each level had two partial runs of the sign-off command. The first, on the slice with
+``--only lock,design,frozen,placement,slack,electrical,sdc,goals`` and on the top with ``exceptions`` as
+well, gave::
 
+    weq_slice_eco
     PASS  frozen       5 of 5 items passed, 141 s
     PASS  electrical   13 of 13 items passed, 346 s
             pass slew/func/SS: 0 pins over; worst _051827_/A 0.0906 ns (at most 0.1)
@@ -82,11 +85,45 @@ Checks
     PASS  sdc          23 of 23 items passed, 2206 s
     FAIL  goals        1 of 3 items passed, 0 s
             fail die_area_um2: 13386 (at most 12720)
-            pass eco_changed_share: 1.6382e-05 (at most 0.04)
             error exceptions: this run measured no figure exceptions
 
+    weq_top_eco
+    ERROR frozen       0 of 1 items passed, 22 s
+            error run: frozen.start is the final layout itself
+    PASS  electrical   13 of 13 items passed, 694 s
+            pass slew/func/SS: 0 pins over; worst clkbuf_leaf_0_ring_clk/A 0.09213 ns (at most 0.1)
+    PASS  slack        36 of 36 items passed, 696 s
+            pass setup/func/SS: 0.004995 ns (at least 0)
+            pass hold/func/FF: 0.007718 ns (at least 0)
+    PASS  exceptions   3 of 3 items passed, 1428 s
+    PASS  sdc          23 of 23 items passed, 1429 s
+
+The frozen start was then the finished base (``13_finish.def``). The top's ECO database equals it, and the
+command refuses a start that is the final layout, so the start is now the routed base before fill
+(``12_eco.def``), from which the ECO script starts as well. The second runs,
+``--only frozen,placement,exceptions,goals``, gave::
+
+    weq_slice_eco
+    PASS  frozen       5 of 5 items passed, 120 s
+    PASS  exceptions   3 of 3 items passed, 2032 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 13386 (at most 12720)
+            pass eco_changed_share: 1.6382e-05 (at most 0.04)
+            pass exceptions: 13 (at most 13)
+    figures: cells_added=1 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
+
+    weq_top_eco
+    PASS  frozen       5 of 5 items passed, 237 s
+    PASS  exceptions   3 of 3 items passed, 2563 s
+    ERROR goals        2 of 3 items passed, 0 s
+            error bench_symbols_per_cycle: this run measured no figure bench_symbols_per_cycle
+            pass eco_changed_share: 0 (at most 0.04)
+            pass exceptions: 21 (at most 21)
+
 The outline goal is the locked one of the base, which the slice's new outline is to meet; the trial's base
-is older. The exceptions figure comes from the check ``exceptions``, which this run left out.
+is older, so the ECO of it fails the goal as the base does. The throughput goal needs the bench, which
+these runs left out. In both runs the frozen check found no change of logic, clock tree, ports, pins or
+outline.
 
 ``make eco-equiv`` proved each ECO netlist equal to its base netlist register by register, scan paths
 included, and equal to the RTL as the base is proved. ``make eco-check`` passed at both levels, and failed
@@ -99,10 +136,22 @@ flop was moved by four sites::
     check_eco: adapt_c4$_DFF_P_ moved from (23598, 43200, 'FN') to (23814, 43200, 'FN')
     check_eco: weq_slice flops and macros, 6511 in the base, 1 added, removed, resized or moved: FAIL
 
-Not run
--------
+Not run and open
+----------------
 
 No whole sign-off of either ECO level was run, so bench, gate simulation, the command's own equivalence,
-crossings, routing, antennas, power, IR drop, DRC, LVS, clocks and the record are unchecked on the ECO
-revision. Flat timing of the ECO revision was not run, because ``scripts/flat_timing.tcl`` reads the base's
-constraints. The ECO revision has no hand-off constraints yet (``make handoff`` writes the base's).
+crossings, routing, antennas, power, IR drop, DRC, LVS, clocks, levels and the record are unchecked on the
+ECO revision. Flat timing of the ECO revision was not run, because ``scripts/flat_timing.tcl`` reads the
+base's constraints, so the 5 ps by which flat timing can read a slice's hold worse than the slice alone is
+not checked against the slice's 7.4 ps. The pending list has no rows for ``weq_slice_eco`` and
+``weq_top_eco``, so the base's open items (the top's IR drop among them) would fail their whole runs rather
+than leave them open.
+
+The top's database keeps the slice abstract of the base, which the top was routed against. In this trial
+the ECO slice's LEF equals the base's. An ECO that reroutes slice nets near its edge can change the edge
+shapes, which sign-off reads from the ECO abstract while the top's router saw the base's.
+
+The trial padded one path and left the top alone, so legalization around locked cells, resizing and the
+setup repair were not exercised by the final script. The first run above placed 1,277 buffers and 45
+resized cells among locked neighbours and routed 2,554 nets with no violation, but detailed placement has
+no bound on how far a new or resized cell may move.
