@@ -4,7 +4,8 @@ ECO trial
 The ECO revision raises the hold uncertainty from 5 to 10 ps and lowers the slew limit on data nets from
 150 to 100 ps. Its scripts (``make eco``) start from each level's routed base database before fill,
 repair what the new constraints fail, and write the ECO revision under ``build/eco``. This trial ran them,
-at commit 98cbe48, on a copy of an earlier base build: the slice of the run "main build" (163.62 x 81.81 um,
+at commit 98cbe48 (later commits changed only comments and the frozen start, and added the hand-off
+views), on a copy of an earlier base build: the slice of the run "main build" (163.62 x 81.81 um,
 before the outline was reset to 66% utilization) and the top of the run "denser mesh", which was laid out
 around that slice. The figures therefore show how the scripts behave and will move once the base is built
 again.
@@ -26,8 +27,6 @@ which is why the base flow, which repairs hold with the enable free, left it. Th
 
     eco: before, 0 hold ends miss with scan_en at 0 and 0 with it free, 0 pins over 100 ps
     eco: before, FF setup 171.4 ps, hold 7.7 ps (7.7 ps with scan_en free)
-
-The ECO room count of the base (``make eco-room``) gave the same figures for both levels.
 
 Padding and the top's setup
 ---------------------------
