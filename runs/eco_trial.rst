@@ -150,7 +150,9 @@ The top's database keeps the slice abstract of the base, which the top was route
 the ECO slice's LEF equals the base's. An ECO that reroutes slice nets near its edge can change the edge
 shapes, which sign-off reads from the ECO abstract while the top's router saw the base's.
 
-The trial padded one path and left the top alone, so legalization around locked cells, resizing and the
-setup repair were not exercised by the final script. The first run above placed 1,277 buffers and 45
-resized cells among locked neighbours and routed 2,554 nets with no violation, but detailed placement has
-no bound on how far a new or resized cell may move.
+The trial padded one path and left the top alone. To load the final script, a copy of the slice's script
+with a hold margin of 12 ps in place of 5 was run on the same base. It added 355 hold buffers (0.58%),
+routed the 710 nets again with no violation, moved no flop, and left setup at SS at +16.4 ps and hold at FF
+at +12.0 ps, and its netlist was proved equal to the base's. It resized nothing and found no setup miss,
+so resizing and the setup repair remain untried by the final script. The first run above resized 45 cells
+among locked neighbours, but detailed placement has no bound on how far a new or resized cell may move.
