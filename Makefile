@@ -246,12 +246,14 @@ signoff: route handoff
 ECO_BUILD ?= $(BUILD)/eco
 ECO_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),eco/constraints/$(level).$(mode).sdc))
 
-.PHONY: eco eco-sdc eco-equiv eco-check eco-signoff
+.PHONY: eco eco-sdc eco-equiv eco-check eco-flat-timing eco-signoff
 eco: $(addprefix eco-,$(LEVELS))
 eco-sdc: $(ECO_SDCS)
 eco-equiv: $(addprefix eco-equiv-,$(LEVELS))
 
-eco/constraints/%.sdc: constraints/%.sdc eco/make_sdc.py
+# Made again on every run, because a fresh checkout gives every file the
+# same date; the committed copy then shows any change in git status.
+eco/constraints/%.sdc: constraints/%.sdc eco/make_sdc.py FORCE
 	$(PYTHON) eco/make_sdc.py $< $@
 
 define eco_rules
@@ -305,6 +307,15 @@ $(addprefix eco-handoff-,$(LEVELS)): eco-handoff-%: $(ECO_BUILD)/%/abstract/done
 	cp $(ECO_BUILD)/$*/abstract/$*.lef $(ECO_BUILD)/$*/abstract/$*_*.lib $(ECO_HANDOFF)/$*/
 	@ls $(ECO_HANDOFF)/$*
 
+# Flat timing of the ECO revision on its own constraints
+eco-flat-timing: eco
+	@mkdir -p $(CHECKS)/eco_flat
+	status=0; \
+	$(foreach corner,SS FF,(CORNER=$(corner) SDC_DIR=eco/constraints \
+		$(call eco_layout,weq_top,scripts/flat_timing.tcl,$(CHECKS)/eco_flat/flat_$(corner).log,$(ECO_BUILD))) || status=1; ) \
+	grep -h '^flat' $(CHECKS)/eco_flat/flat_SS.log $(CHECKS)/eco_flat/flat_FF.log; \
+	exit $$status
+
 # Rules of the ECO that its sign-off configurations can't state
 eco-check: eco
 	$(PYTHON) scripts/check_eco.py --base-root $(BUILD) --eco-root $(ECO_BUILD)
@@ -315,7 +326,10 @@ eco-signoff: eco eco-handoff
 	status=0; \
 	$(MAKE) eco-equiv || status=1; \
 	$(MAKE) eco-check || status=1; \
-	for level in $(LEVELS); do signoff run signoff/$${level}_eco.toml --record || status=1; done; \
+	$(MAKE) eco-flat-timing || status=1; \
+	for level in $(LEVELS); do signoff run signoff/$${level}_eco.toml --record -j $(SIGNOFF_CORES) || status=1; done; \
+	$(PYTHON) scripts/ir_sum.py --slice $(BUILD)/signoff/weq_slice_eco/report.json \
+		--top $(BUILD)/signoff/weq_top_eco/report.json || status=1; \
 	exit $$status
 
 # Checks of every landing

@@ -1,7 +1,7 @@
 # Flat clock arrivals and crossing timing of the finished top with its slices, at one corner
 #
 # Run in the layout tool from the repository's root, with BUILD_ROOT and
-# CORNER (SS or FF) set. It ends with exit 1 if a target of the specification
+# CORNER (SS or FF) set, and SDC_DIR for another revision's constraints. It ends with exit 1 if a target of the specification
 # (Timing budgets, Hold at the crossings) is missed or a figure can't be read.
 
 source flow/platform.tcl
@@ -34,7 +34,11 @@ read_verilog $build_root/weq_top/13_finish.v
 link_design -hier weq_top
 
 set ::clock_tree_built 1
-read_sdc constraints/weq_top.func.sdc
+set sdc_dir constraints
+if {[info exists ::env(SDC_DIR)]} {
+    set sdc_dir $::env(SDC_DIR)
+}
+read_sdc $sdc_dir/weq_top.func.sdc
 source $rc_script
 read_spef $build_root/weq_top/13_finish.spef
 foreach slice $slices {
