@@ -30,7 +30,7 @@ script_13_finish := flow/finish.tcl
 COMMON := flow/platform.tcl flow/common.tcl
 ABSTRACT_CORNERS := SS FF TT
 
-.PHONY: all flow synth floorplan place route abstract equiv handoff images xcheck access-check scan-shift flat-timing eco-room signoff ci clean FORCE
+.PHONY: all flow synth floorplan place route abstract equiv handoff base-handoff images xcheck access-check scan-shift flat-timing eco-room signoff ci clean FORCE
 all: flow
 flow: route
 synth: $(addprefix synth-,$(LEVELS))
@@ -38,7 +38,8 @@ floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
-handoff: $(addprefix handoff-,$(LEVELS))
+handoff: base-handoff eco-handoff
+base-handoff: $(addprefix handoff-,$(LEVELS))
 abstract: $(BUILD)/weq_slice/abstract/done
 
 # Inputs of each step, by content
@@ -183,8 +184,9 @@ scan-shift-weq_top: $(CHECKS)/scan_shift/weq_top.v $(CHECKS)/scan_shift/weq_slic
 		--simulator '$(SCAN_SIMULATOR)'
 
 # Hand-off views of each finished level: GDS, LEF, Liberty per corner,
-# netlist, SPEF and the constraints of each mode
-HANDOFF ?= $(BUILD)/handoff
+# netlist, SPEF and the constraints of each mode, in a folder per revision
+# and level
+HANDOFF ?= $(BUILD)/handoff/base
 MODES := func shift
 .PHONY: $(addprefix handoff-,$(LEVELS))
 handoff-weq_slice: $(BUILD)/weq_slice/abstract/done
@@ -229,13 +231,17 @@ eco-room: $(BUILD)/weq_slice/13_finish.odb $(BUILD)/weq_top/13_finish.odb
 # checks: the slice first, then the top with the slice as a hardened block.
 # Every check runs even when an earlier one fails, and any failure fails make.
 # The sign-off command's cores are pinned, like the flow's threads, so that a
-# run repeats.
+# run repeats. Each level's report and its console output join the level's
+# hand-off views.
 SIGNOFF_CORES ?= 12
-signoff: route handoff
+signoff: route base-handoff
 	status=0; \
 	for target in equiv xcheck access-check scan-shift flat-timing eco-room; do $(MAKE) $$target || status=1; done; \
 	for level in $(LEVELS); do $(PYTHON) scripts/check_floorplan.py $$level || status=1; done; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) || status=1; done; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) > $(HANDOFF)/$$level/signoff.txt 2>&1 || status=1; \
+		cat $(HANDOFF)/$$level/signoff.txt; cp $(BUILD)/signoff/$$level/report.json $(HANDOFF)/$$level/ || status=1; \
+	done; \
 	$(PYTHON) scripts/ir_sum.py || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
@@ -293,7 +299,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
 # Hand-off views of each ECO level, as for the base
-ECO_HANDOFF ?= $(HANDOFF)/eco
+ECO_HANDOFF ?= $(BUILD)/handoff/eco
 .PHONY: eco-handoff $(addprefix eco-handoff-,$(LEVELS))
 eco-handoff: $(addprefix eco-handoff-,$(LEVELS))
 
@@ -327,7 +333,12 @@ eco-signoff: eco eco-handoff
 	$(MAKE) eco-equiv || status=1; \
 	$(MAKE) eco-check || status=1; \
 	$(MAKE) eco-flat-timing || status=1; \
-	for level in $(LEVELS); do signoff run signoff/$${level}_eco.toml --record -j $(SIGNOFF_CORES) || status=1; done; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$${level}_eco.toml --record -j $(SIGNOFF_CORES) > $(ECO_HANDOFF)/$$level/signoff.txt 2>&1 \
+			|| status=1; \
+		cat $(ECO_HANDOFF)/$$level/signoff.txt; cp $(BUILD)/signoff/$${level}_eco/report.json $(ECO_HANDOFF)/$$level/ \
+			|| status=1; \
+	done; \
 	$(PYTHON) scripts/ir_sum.py --slice $(BUILD)/signoff/weq_slice_eco/report.json \
 		--top $(BUILD)/signoff/weq_top_eco/report.json || status=1; \
 	exit $$status

@@ -38,7 +38,7 @@ We deliver two revisions of each level. The base revision goes to the module bri
 revision, which meets 10 ps of hold uncertainty and a 100 ps slew limit, goes to production. The Makefile
 is to build every view of both revisions from a clean checkout, together with the sign-off reports.
 
-``make handoff`` builds the base revision's views of both routed levels into ``build/handoff/LEVEL/``.
+``make handoff`` builds the views of both revisions of both routed levels into ``build/handoff/REVISION/LEVEL/`` (REVISION is ``base`` or ``eco``).
 The register files and pilot memories have a typical timing view only, so every timing view is an
 estimate. The ECO revision's views are not built yet.
 
