@@ -12,9 +12,13 @@ set block_master weq_slice
 # beside it above the floorplan check's limit at 278 and 285 rows; 292 rows
 # (78.84 um) kept every bin within it.
 set spine_rows 292
-set edge_rows 15
+# The slices' pins reach their tracks 13 rows from the die edge. At 15 rows
+# the slices moved two rows down to their tracks, and the spine's rows and
+# side pins, which follow these settings, were two rows off the real spine.
+set edge_rows 13
 set edge_sites 74
 set middle_sites 148
+set channel_row_gap 20
 set core_margin 0
 set signal_layers M2-M7
 set clock_layers M4-M7
