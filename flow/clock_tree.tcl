@@ -239,12 +239,60 @@ if {[info exists block_master]} {
         [llength $block_pins] [$source getName] [microns $centre_x] [microns $centre_y]]
 }
 
+# Long clock wires
+# The root buffer sits at the clock pin on the west edge, and its only loads
+# are the two buffers at the middle of the die that start the spine's tree
+# and the slices' branch. That wire of some 150 um gave 105 ps edges, over
+# the ECO revision's 100 ps, so a net whose loads lie far from their driver
+# gets a repeater halfway, which delays all of its loads alike.
+set long_nets {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    lassign [centre_of [$driver getBBox]] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [centre_of [$iterm getBBox]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set load_x [expr {$sum_x / [llength $loads]}]
+    set load_y [expr {$sum_y / [llength $loads]}]
+    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > [dbu $clock_wire_reach]} {
+        lappend long_nets [list $loads [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+    }
+}
+set index 0
+foreach long $long_nets {
+    lassign $long loads x y
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap iterm $loads {pin_of $iterm}] \
+        -location [list [microns $x] [microns $y]] -buffer_name clkbuf_repeater_$index -net_name clknet_repeater_$index
+    [[lindex $loads 0] getNet] setSigType CLOCK
+    puts [format "clock_tree: repeater %d at (%.1f, %.1f) um for %d loads" $index [microns $x] [microns $y] \
+        [llength $loads]]
+    incr index
+}
+
 # Clock buffers on stripes
 # A clock buffer draws more current than any other cell. At 66% the tree put
 # some beside a register file's halo, where the rails are fed from one side
 # only, and one of them dropped 7.5 mV there. Every buffer of the trees moves
 # to the nearest pair of M5 stripes in its row, where its rails meet the
-# grid, and is fixed there before legalization.
+# grid, and is fixed there before legalization. A buffer with no free pair
+# within two stripe pitches, such as one that the tree builder left in a
+# channel without rows, is left to legalization instead: the nearest free
+# pair could be at the middle of the die.
+set stripe_reach [expr {2 * [dbu [dict get $stripe_m5 pitch]]}]
 proc stripe_centres {net} {
     set width [dbu [dict get $::stripe_m5 width]]
     set centres {}
@@ -282,6 +330,7 @@ foreach inst [[block] getInsts] {
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
 set moved 0
+set left 0
 foreach inst [[block] getInsts] {
     set output ""
     foreach iterm [$inst getITerms] {
@@ -308,6 +357,7 @@ foreach inst [[block] getInsts] {
         }
     }
     foreach pair [lsort -real -index 0 $pairs] {
+        if {[lindex $pair 0] > $stripe_reach} break
         set x0 [expr {$core_x + (([lindex $pair 1] - $width / 2 - $core_x) / $site) * $site}]
         set x1 [expr {$x0 + $width}]
         if {![row_holds $x0 $x1 $y]} continue
@@ -324,8 +374,11 @@ foreach inst [[block] getInsts] {
         incr moved
         break
     }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        incr left
+    }
 }
-puts "clock_tree: $moved clock buffers fixed on stripe pairs"
+puts "clock_tree: $moved clock buffers fixed on stripe pairs, $left left to legalization"
 
 # Port budgets follow the tree
 estimate_parasitics -placement

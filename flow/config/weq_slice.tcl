@@ -73,6 +73,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set clock_max_slew 60
+set clock_wire_reach 100
 set leaf_clocked_macros {fakeregfile_32x46}
 
 # Repair after the clock tree. The ECO revision adds 5 ps of hold uncertainty,
