@@ -77,7 +77,10 @@ puts "macros: $removed rows outside the spine removed, [llength [[block] getRows
 
 # Rows in the channel between the north slices
 # The ring enters on the north edge over this channel, so its port buffers
-# and repeaters need rows there on their way down to the spine.
+# and repeaters need rows there on their way down to the spine. The rows
+# start some way above the spine, because the spine's logic spread into the
+# lowest of them, beside the spine's middle, and packed a 10 um bin there to
+# 76% and 78%.
 lassign [middle_channel] channel_west channel_east
 set site [[lindex [[block] getRows] 0] getSite]
 set site_dbu [$site getWidth]
@@ -87,11 +90,15 @@ set sites [expr {([dbu $channel_east] - $first_x) / $site_dbu}]
 set top_row [lindex [lsort -integer -index 1 [lmap r [[block] getRows] {list $r [[$r getBBox] yMin]}]] end 0]
 set orientation [$top_row getOrient]
 set y [[$top_row getBBox] yMax]
+set first_y [expr {$y + [dbu $channel_row_gap]}]
 set added 0
 while {$y + $row_dbu <= [[[block] getDieArea] yMax]} {
     set orientation [expr {$orientation eq "R0" ? "MX" : "R0"}]
-    odb::dbRow_create [block] channel_row_$added $site $first_x $y $orientation HORIZONTAL $sites $site_dbu
+    if {$y >= $first_y} {
+        odb::dbRow_create [block] channel_row_$added $site $first_x $y $orientation HORIZONTAL $sites $site_dbu
+        incr added
+    }
     set y [expr {$y + $row_dbu}]
-    incr added
 }
 puts "macros: $added rows of $sites sites in the north channel"
+
