@@ -19,6 +19,81 @@ set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 check_placement
 
+# Port buffers
+# Placement's timing repair can leave a port on a lone buffer of its own,
+# which the port buffer step then keeps, and a later repair can take that
+# buffer out, so that the port meets logic. Each such port gets a buffer
+# beside its pin again, and only the nets that it touches are routed again.
+# A hold buffer or an inverter at the port serves as well as a buffer.
+proc buffer_like {iterm} {
+    return [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]
+}
+proc port_buffered {bterm} {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            if {![buffer_like $iterm]} {
+                return 0
+            }
+        }
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![buffer_like $iterm]} {
+            return 0
+        }
+    }
+    return 1
+}
+set bare {}
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $unbuffered_ports} continue
+    if {[$bterm getNet] ne "NULL" && ![port_buffered $bterm]} {
+        lappend bare $bterm
+    }
+}
+if {[llength $bare] > 0} {
+    set places {}
+    foreach inst [[block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    global_route -start_incremental
+    set index 0
+    foreach bterm $bare {
+        set net [$bterm getNet]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -location $location \
+            -buffer_name port_buffer_eco_$index -net_name port_net_eco_$index
+        incr index
+    }
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [[block] getInsts] {
+        if {![string match port_buffer_eco_* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report/congestion.rpt
+    detailed_route {*}$route_options -output_drc $report/drc_ports.rpt
+    check_placement
+    puts "eco: [llength $bare] ports met logic and got a buffer: [lmap bterm $bare {$bterm getName}]"
+}
+
 # Nets with router violations lose their wires and are routed again
 set violations [route_violations $report/drc_before.rpt]
 if {$violations > 0} {
