@@ -122,11 +122,15 @@ $(BUILD)/weq_slice/abstract/done: $(BUILD)/weq_slice/13_finish.odb $(call stamp,
 
 # Pictures of the placed levels for runs/, drawn by OpenROAD's viewer
 OPENROAD ?= openroad
-images: place
+# Pictures of both levels, placed and routed, drawn by OpenROAD
+OPENROAD ?= openroad
+images: route
 	for level in $(LEVELS); do \
-		LEVEL=$$level BUILD_ROOT=$(BUILD) STAGE=8_detail_place WIDTH=900 IMAGE=runs/$${level}_placed.png \
-		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/$$level/logs/image.log 2>&1 \
-		|| exit 1; \
+		for stage in 8_detail_place:placed 13_finish:routed; do \
+			LEVEL=$$level BUILD_ROOT=$(BUILD) STAGE=$${stage%%:*} WIDTH=900 IMAGE=runs/$${level}_$${stage##*:}.png \
+			QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl \
+			> $(BUILD)/$$level/logs/image_$${stage##*:}.log 2>&1 || exit 1; \
+		done; \
 	done
 
 # Four-state simulation of the top's RTL from power-up, which fails on any
