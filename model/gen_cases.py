@@ -321,6 +321,33 @@ def case_exchange():
         "with X and Y exchanged", "The exchange is declared near input cycle 200, and both loops lock.")
 
 
+# The exchanged link with frames of five detector windows, in which X and Y share the pilots of the third
+# window. That window cannot count, so it restarts the count of three, and the exchange is declared only at
+# the sixth window, the third of the next run of windows that count.
+RESTART_WINDOWS = 5
+RESTART_EQUAL_WINDOW = 2
+RESTART_CYCLES = 1000
+
+
+def case_exchange_restart():
+    pilots = eqm.DETECT_PILOTS
+    frames = pilot_frames(182, 16, 16 * pilots * RESTART_WINDOWS, 3)
+    for q in range(pilots * RESTART_EQUAL_WINDOW, pilots * (RESTART_EQUAL_WINDOW + 1)):
+        frames.pilots_y[q] = frames.pilots_x[q]
+    link = channel.Link(rotation=0.0, exchange=True)
+    cycles, sof, _, _ = link_block(181, RESTART_CYCLES, link, frames)
+    session = Session()
+    recommended_setup(session, link, frames, mode=MODE_CMA, mu=POLARIZATION_SCHEDULE[0][2])
+    schedule = tuple(step for step in POLARIZATION_SCHEDULE if step[0] < RESTART_CYCLES)
+    run_schedule(session, schedule, cycles, sof, RESTART_CYCLES)
+    text = ("Acquisition from the reset spikes on the acquisition link with X and Y exchanged: %s,\n"
+            "pilots every 16 symbols in 1,280-symbol frames of five detector windows, gains for period 16.\n"
+            "X and Y share pilots 32 to 47 of every frame, so the third window does not count and restarts\n"
+            "the count of three. The exchange is declared at the sixth window, near input cycle 400, and\n"
+            "STATUS bit 1 reads 1 at the end." % schedule_text(schedule))
+    return session, text
+
+
 # Combined laser linewidth of 100 kHz at 5.9 GBd, as Wiener phase noise in rad^2 per symbol
 LINEWIDTH_100K = 2 * math.pi * 100e3 / 5.9e9
 LINEWIDTH_CYCLES = 1200
@@ -372,6 +399,7 @@ CASES = {
     "rotation60": case_rotation60,
     "rotation90": case_rotation90,
     "exchange": case_exchange,
+    "exchange_restart": case_exchange_restart,
     "linewidth": case_linewidth,
 }
 
