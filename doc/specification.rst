@@ -772,12 +772,14 @@ links               acquisition from the reset spikes with the link rotated by 0
                     CMA, MMA and DD with pilots every 16 symbols. No exchange is declared at 0 and 30
                     degrees, and one is declared at 60 and 90 degrees and for the exchange, which
                     STATUS bit 1 shows. Each lane must carry its sent polarization. The linewidth case
-                    acquires with 100 kHz of laser linewidth at the reset carrier gains. The exchange
+                    acquires with 100 kHz of laser linewidth at the reset carrier gains. In the
+                    exchange_restart case X and Y share the pilots of one window in five, so the
+                    exchanged link is declared at the sixth window rather than the third. The exchange
                     case runs once more with exchange detection off, where STATUS bit 1 must stay 0,
                     and then on, where it must read 1 after the last 600 input cycles.
 ==================  ===============================================================================
 
-The ``links`` run drives all six cases in one simulation, each after a core reset, and compares their
+The ``links`` run drives all seven cases in one simulation, each after a core reset, and compares their
 symbols bit for bit and their read-back like every other run. The Testbench notes (Runs) give its check of
 the sent polarizations. No run changes the pilot period or the carrier gains in traffic, and every case
 that writes PILOT or CRGAIN does so before its first frame.
