@@ -17,9 +17,9 @@ interface.
 Outline and pins
 ----------------
 
-The block is 343.22 x 246.78 um. It routes signals on M1 to M7 and carries its power mesh on M8 and M9, so
+The block is 334.58 x 245.16 um. It routes signals on M1 to M7 and carries its power mesh on M8 and M9, so
 no chip wiring can cross it. Every signal pin sits on an edge in the middle band of the die, where the spine
-lies (from about 86 to 161 um above the south edge), except the ring pins, which sit on the north edge over
+lies (from 83.16 to 162.00 um above the south edge), except the ring pins, which sit on the north edge over
 the channel between the two upper slices.
 
 ==========  ============  ================================================================================
@@ -35,12 +35,14 @@ Hand-off views
 --------------
 
 We deliver two revisions of each level. The base revision goes to the module bring-up boards, and the ECO
-revision, which meets 10 ps of hold uncertainty and a 100 ps slew limit, goes to production. The Makefile
-is to build every view of both revisions from a clean checkout, together with the sign-off reports.
+revision, which meets 10 ps of hold uncertainty and a 100 ps slew limit on data nets, goes to production.
+The ECO revision is made by a script on each level's routed base database and is proved equal to the base
+netlist, so both revisions have the same logic, clock tree and flop placement.
 
-``make handoff`` builds the views of both revisions of both routed levels into ``build/handoff/REVISION/LEVEL/`` (REVISION is ``base`` or ``eco``).
-The register files and pilot memories have a typical timing view only, so every timing view is an
-estimate. The ECO revision's views are not built yet.
+``make handoff`` builds the views of both revisions of both levels into ``build/handoff/REVISION/LEVEL/``,
+where REVISION is ``base`` or ``eco``. ``make signoff`` adds each level's sign-off report
+(``report.json``) and the command's console output (``signoff.txt``) to the same folder. The register
+files and pilot memories have a typical timing view only, so every timing view is an estimate.
 
 =========  ==============================================================  ==================================
 View       Contents                                                        File
@@ -55,7 +57,8 @@ Netlist    routed Verilog, with the SRAMs and (at the top) the slices as   ``LEV
            instances
 SPEF       parasitics extracted from the routed layout                     ``LEVEL.spef``
 SDC        one file per mode (``func``, ``shift``), every budget written   ``LEVEL.func.sdc``,
-           out as a number against a register's clock pin                  ``LEVEL.shift.sdc``
+           out as a number against a register's clock pin, with the        ``LEVEL.shift.sdc``
+           revision's hold uncertainty and slew limit
 =========  ==============================================================  ==================================
 
 The mode constraints in ``constraints/`` are the source of the SDC views. They source a procedure from
@@ -101,21 +104,23 @@ it (``make flat-timing``).
 ==========================  ======  =============================  =============================
 Registers                   Count   SS, min / mean / max (ps)      FF, min / mean / max (ps)
 ==========================  ======  =============================  =============================
-all in the top              15,026  321.0 / 330.7 / 340.6          193.7 / 204.5 / 213.2
-sample inputs               194     322.2 / 327.0 / 339.6          195.8 / 201.3 / 211.1
-symbol outputs              130     327.5 / 335.0 / 339.7          203.0 / 208.8 / 211.7
+all in the top              15,026  336.3 / 346.2 / 360.5          200.4 / 208.7 / 217.7
+sample inputs               194     340.5 / 349.0 / 357.7          204.1 / 209.5 / 213.9
+symbol outputs              130     337.7 / 342.3 / 346.6          201.2 / 204.6 / 208.1
 ==========================  ======  =============================  =============================
 
-The figures are those of the main build of commit 65dea7f, with the slice of commit d09709a. They move with
-every build of the clock tree, so the release build's figures are the ones to match. The budgets count from
-the mean over the top's own registers, and the means of the two edge groups lie within 5 ps of it.
+The figures are those of the release run of commit 7c847a2, and both revisions have them, since the ECO
+keeps the clock tree. The budgets count from the mean over the top's own registers, and the means of the
+two edge groups lie within 4 ps of it. Inside the block the registers' clock arrivals spread by 32.1 ps at
+SS across the hierarchy (18.7 ps at FF), and facing registers of a slice and the spine by at most 12.4 ps.
 
 Port timing
 -----------
 
-The budgets below are those of the mode constraints. Each input is driven by a ``BUFx2_ASAP7_75t_R`` and
-each output drives 4 fF. The slew limit on data nets is 150 ps in the base revision and 100 ps in the ECO
-revision.
+The budgets below are those of the mode constraints, and both revisions have the same. Each input is
+driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 4 fF. The revisions differ only in the hold
+uncertainty of every clock, 5 ps in the base and 10 ps in the ECO revision, and in the slew limit on data
+nets, 150 ps in the base and 100 ps in the ECO revision. Each revision's hand-off SDC states its own.
 
 ===============================  ==========  ======================  ======================  ===========
 Ports                            Clock       Functional max          Shift max               Minimum
@@ -154,43 +159,45 @@ straps, the M6 supply pins of each slice.
 Static IR drop is held to 3% per rail from the bump sites to the cells, 2.2% in the top and 0.8% in each
 slice. Any drop that the chip adds above the bump sites, in the bumps and the package, is outside this
 budget. The IR analysis counts 1.5 mW for each of the sixteen register files and 1.0 mW for each of the two
-pilot memories. Sign-off's power check reads 291.2 mW for the testbench's workload at the typical corner,
-246.8 mW of it in the four slices.
+pilot memories. Sign-off's power check reads 293.2 mW for the testbench's workload at the typical corner,
+235.7 mW of it in the four slices (58.9 mW each). The ECO revision has the same netlist and the same power.
 
 The IR analysis assumes that the chip's package has flip-chip bumps right over the block, and it takes
 their sites as its power sources. ``scripts/bump_sites.py`` places the sites from the die size and the M9
-strap positions and writes them into the top's sign-off configuration. A VDD bump sits on every fourth VDD
-strap. The VSS bumps sit on the VSS straps between those columns and half a bump pitch higher, so the two
-arrays interleave. Each bump feeds the M9 strap under its pad at three points along the strap. These sites
-are an assumption about the chip's package. The chip team must keep to them, or give its own bump map for a
-new analysis.
+strap positions and writes them into the top's sign-off configuration. Each rail's bumps stand in columns
+on its own M9 straps, centred on the die, with the VSS columns 3.4 um west of the VDD columns and the VSS
+bumps halfway between the VDD bumps along them, so the two arrays interleave. Each bump feeds the M9 strap
+under its pad at three points along the strap. These sites are an assumption about the chip's package. The
+chip team must keep to them, or give its own bump map for a new analysis.
 
 =========================  =====================================================================
 Figure                     Value
 =========================  =====================================================================
 Bump pitch                 43.2 um per rail, in both directions
-VDD bumps                  48, in 8 columns of 6, the first at (7.4, 21.6) um
-VSS bumps                  40, in 8 columns of 5, the first at (25.6, 43.2) um
-Pad                        about 12 um, fed at three points 5 um apart along its M9 strap, each a
+VDD bumps                  48, in 8 columns of 6, the first at (18.2, 14.58) um
+VSS bumps                  40, in 8 columns of 5, the first at (14.8, 36.18) um
+Pad                        16 um, fed at three points 5 um apart along its M9 strap, each a
                            2 x 2 um contact in the IR analysis
-Current per rail           416 mA (291.2 mW at 0.7 V)
-Current per VDD bump       8.7 mA on average, 21.0 mA at most (at (180.2, 194.4) um, over
+Current per rail           418.8 mA (293.2 mW at 0.7 V)
+Current per VDD bump       8.7 mA on average, 11.6 mA at most (at (234.2, 187.4) um, over
                            ``u_slice1``)
-Current per VSS bump       10.4 mA on average, 19.5 mA at most (at (328.0, 43.2) um, over
+Current per VSS bump       10.5 mA on average, 13.2 mA at most (at (274.0, 36.2) um, over
                            ``u_slice3``)
+Static drop                top 1.620% on VDD and 1.703% on VSS, worst at the Y pilot memory;
+                           with the slice's 0.647% and 0.702%, 2.27% and 2.41% in all
 =========================  =====================================================================
 
-The sites are those of the bump file, and the power and currents those of the top's third whole sign-off
-run, on the main build of commit 55d374d (Top sign-off record). The average current is the rail's current
-over its bumps. The largest is the sum of the IR analysis's branch currents that leave the feed points of
-one bump.
+The sites are those of the bump file, and the power, drops and currents those of the top's sign-off in
+the release run of commit 7c847a2. The average current is the rail's current over its bumps. The largest
+is the sum of the IR analysis's branch currents that leave the contacts of one bump, as
+``scripts/bump_current.py`` reads them from that run's IR folder.
 
 Scan and test modes
 -------------------
 
 Every flop is scanned. Each copy has 53 chains, each on its own pin pair. Slice k uses ``scan_in`` and
 ``scan_out`` 9k to 9k+7 for its core chains and 9k+8 for its ring chain, the top's own core chains use 36 to
-51 and its ring chain 52. Core chains are clocked by ``core_clk`` and hold at most 940 flops today, and the
+51 and its ring chain 52. Core chains are clocked by ``core_clk`` and hold at most 940 flops, and the
 ring chains are clocked by ``ring_clk``.
 
 ======  ===========  =============  ============  ============
@@ -207,7 +214,7 @@ constrained, and test patterns are not part of the block.
 Sixteen copies
 --------------
 
-The sixteen copies are the same GDS and LEF and take 1.36 mm^2 (16 x 84,700 um^2). Each copy gets its own
+The sixteen copies are the same GDS and LEF and take 1.31 mm^2 (16 x 82,026 um^2). Each copy gets its own
 sample bus from its dispersion compensator, its own symbol bus to its demapper, and both clocks at its pins.
 One reset net may serve all sixteen copies.
 
@@ -216,18 +223,15 @@ copy, a request with a hop of 5 to 7 leaves a copy with its hop reduced by 5, an
 at 7 on its way out. The responses of chained copies could then not be told apart. The chip's ring
 controller therefore gives each copy a ring segment of its own, from ``ring_in_*`` to ``ring_out_*``.
 
-The sixteen copies carry 832 scan pin pairs. The chip's test architecture decides whether they are
-concatenated, compressed or multiplexed. The longest chain today is 921 flops, so a full load takes about
-4.6 us at the 5 ns shift period.
+The sixteen copies carry 848 scan pin pairs. The chip's test architecture decides whether they are
+concatenated, compressed or multiplexed. The longest chain is 940 flops, so a full load takes about
+4.7 us at the 5 ns shift period.
 
 Open items
 ----------
 
-* The top's static IR drop is 2.50% on VDD and 2.55% on VSS against its 2.2% share, and with the slice's
-  0.724% and 0.702% the rails reach 3.22% and 3.25% against 3% (Top sign-off record, Third whole run).
-* The flow's router keeps two spacing markers on M5 at two slice pins of the top. Sign-off's router check
-  finds none there, and the DRC of the merged GDS passes.
-* The ECO revision is not built yet.
-* The design is not signed off.
-* Blind acquisition can converge with X and Y exchanged, which the block neither detects nor corrects. The
-  specification's Open points section describes the case.
+* Neither revision is signed off. In the release run the top failed the sign-off command's port buffer
+  rule on three ring inputs (``ring_in_data[42]``, ``[43]`` and ``[46]``), which drive logic directly. The
+  flow now buffers such ports in its ECO stage, but no whole run of that flow was made. The slice passed.
+* The specification's Open points section lists what remains of the design's function, among them the
+  30 and 60 degree links that are still separating at the end of the short polarization cases.

@@ -191,7 +191,7 @@ Each half holds a tap register for all taps and drives its two slices. For its o
 tap. For the far half's accumulators it holds a mirror that adds the tap's change, so 2 bits per tap cross
 the spine instead of 8. The change must be -1, 0 or +1 in every cycle. The partial gradients lie in
 [-62, 64], so the merged gradient lies in [-248, 256], and at MU = -4 the largest update is 256 << 11 = 2^19,
-exactly one tap step. For an update d with |d| <= 2^19,
+exactly one tap step. For an update d with abs(d) <= 2^19,
 
     floor((A + d + 2^18) / 2^19) - floor((A + 2^18) / 2^19)  lies in {-1, 0, +1}
 
@@ -290,8 +290,8 @@ cos = round(255 * cos(2 pi idx / 256)) and sin = round(255 * sin(2 pi idx / 256)
 The phases reach the slices' phase registers for slot c in cycle c + 4 through the top's broadcast stages.
 Mode and adapt enable travel with the phase, so all four slices change mode on the same slot.
 
-Loop gains. One phase unit is 2 pi / 2^28 rad. Since |pe| is at most 2040, pe <<< 16 stays within the signed
-28-bit phase word, and 16 is the largest shift that does. With pilots of level +-5 (pI^2 + pQ^2 = 50) the
+Loop gains. One phase unit is 2 pi / 2^28 rad. Since the magnitude of pe is at most 2040, pe <<< 16
+stays within the signed 28-bit phase word, and 16 is the largest shift that does. With pilots of level +-5 (pI^2 + pQ^2 = 50) the
 proportional path corrects about 0.61 / 2^KP of a phase error per pilot, and the integral path adds about
 0.61 P / 2^KI of it per pilot interval of P symbols.
 
@@ -354,7 +354,7 @@ Detector. For each pilot that it takes, the detector forms four products of a la
 pilot, each as (re, im) = (zI pI + zQ pQ, zQ pI - zI pQ) in 13 bits. With a the X lane's pilot and b the Y
 lane's, as the phase detector uses them, they are q0 = zX a*, q1 = zX b*, q2 = zY b* and q3 = zY a*. The
 detector sums each product over a window of 16 pilots (17 bits, which cannot overflow). At the end of the
-window it takes the magnitude of each sum as mag(v) = max(|re|, |im|) + (min(|re|, |im|) >>> 1), and
+window it takes the magnitude of each sum as ``mag(v) = max(|re|, |im|) + (min(|re|, |im|) >>> 1)``, and
 
     own = mag(S0) + mag(S2),   other = mag(S1) + mag(S3)
 
@@ -637,8 +637,9 @@ uncertainty, in shift mode as well as in functional mode, and for slew to a targ
 paths need the margin as much as any, because a chain links neighbouring flops with short wires. Before the
 base is frozen, the paths of the routed base that would still fail the ECO's hold uncertainty or slew limit
 are counted, with the instances that their repair would touch, against 4% of the level's instances. In the
-trial placement that is about 2,200 of the slice's 54,992 instances and about 3,960 of the top's 99,065. The
-extra hold margin is paid in hold buffers, which must still stay under 7% of cell area.
+release run no endpoint and no pin fails them at either level, against room for 2,427 changes in the slice
+and 4,572 at the top, so the ECO changes nothing (ECO record). The extra hold margin is paid in hold
+buffers, which stay at 2.74% of cell area in the slice and 0.63% at the top.
 
 Edge registers and the chip's clock. The sample and symbol budgets count from the mean clock arrival at the
 block's registers, which is how the mode constraints state every port budget and how sign-off times them, with
@@ -806,7 +807,8 @@ Flat timing and clock latency      skew of at most 20 ps between facing port reg
                                    of 120 ps across the hierarchy, no negative setup (SS) or   flat-timing``,
                                    hold (FF) slack through the slices' pins, and the clock     with ``make
                                    insertion delay at the sample input and symbol output       signoff``
-                                   registers, which the Watrous-EQ integration notes give
+                                   registers, which the Watrous-EQ integration notes give,     ``make
+                                   for each revision on its own constraints                    eco-flat-timing``
 ECO path count                     the endpoints that would miss hold with 10 ps of            ``make
                                    uncertainty and the pins over 100 ps of slew, one changed   eco-room``,
                                    instance each, against 4% of the level's instances, in      with ``make
@@ -816,9 +818,10 @@ Hold-buffer area                   the hold buffers' count and share of cell are
                                                                                                flow
 IR drop sum                        the slice's and the top's static drop added on each rail,   ``make
                                    at most 3% of the supply                                    signoff``
-ECO constraints                    the ECO's mode constraints state 10 ps of hold              part of the
-                                   uncertainty and the 100 ps slew limit                       ECO revision,
-                                                                                               not yet run
+ECO constraints and flops          the ECO's mode constraints state 10 ps of hold              ``make
+                                   uncertainty and the 100 ps slew limit and are otherwise     eco-check``,
+                                   the base's, and no flop or macro of the ECO revision        with ``make
+                                   moved from its place in the base                            signoff``
 =================================  ==========================================================  ==============
 
 The floorplan and scan check is described in the Floorplan and scan check record, the two
@@ -831,7 +834,9 @@ RTL freeze
 The RTL is frozen from the commit that adds this section. The last changes before it came from the first
 whole sign-off runs, which found the handshake and mirror assertions armed before a first reset in
 gate-level runs from random starts. A later change to ``rtl/`` needs a reason from a sign-off report, a
-review finding or a failing test, named in its commit message.
+review finding or a failing test, named in its commit message. Two changes came after the freeze, both
+from this section's Open points: the exchange detector and the wider carrier loop gain range. Release 1.0
+(the release run of commit 7c847a2) holds the RTL as it stands, and the ECO revision changes no RTL.
 
 Open points
 -----------

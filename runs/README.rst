@@ -39,6 +39,13 @@ slice sign-off 4   weq_slice  sign-off          +20.7     0       +12.4 FF   -  
 top sign-off 3     weq_top    sign-off          +5.0      0       +12.7 FF   -         0       14,063
 ECO trial          weq_slice  ECO, sign-off     +20.7     0       +7.4 FF    -         0       7,928
 ECO trial          weq_top    ECO, sign-off     +5.0      0       +7.7 FF    -         2       14,063
+release 3          weq_slice  sign-off          +30.7     0       +12.0 FF   -         0       7,903
+release 3          weq_top    GDS               +10.0     0       +12.7 FF   0         0       16,136
+channel rows       weq_top    GDS               +10.9     0       +10.1 FF   0         0       15,609
+release 1.0        weq_slice  sign-off          +30.7     0       +12.0 FF   -         0       7,903
+release 1.0        weq_top    sign-off          +17.4     0       +10.0 FF   -         0       15,509
+release 1.0 ECO    weq_slice  sign-off          +30.7     0       +7.0 FF    -         0       7,903
+release 1.0 ECO    weq_top    sign-off          +17.4     0       +5.0 FF    -         0       15,509
 =================  =========  ================  ========  ======  =========  ========  ======  ==========
 
 DRC is the router's own count at the last step reached, and in a sign-off row the markers of sign-off's
@@ -70,6 +77,11 @@ Record                         What it decided
 ``eco_trial.rst``              the ECO revision's scripts on a copy of an earlier base build, which
                                pad only the hold ends under the margin, so that the slice's port
                                paths keep the top's setup
+``closure.rst``                the slice at 66%, its IR drop, the top's bumps and IR drop, the
+                               slices' clock branch, the spine height, the RTL changes, the spine
+                               rows, long clock wires and north channel rows, and the release run
+``eco.rst``                    the ECO revision in the release run: nothing fails its rules, no
+                               change, and its sign-off
 =============================  ====================================================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by

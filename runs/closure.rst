@@ -141,7 +141,8 @@ Rows       Spine (um)   Global route                  Densest 10 um bin         
 292        78.84        no overflow, M4 46.5%         72.8% at (320, 154) um        +10.0, +12.7 ps
 =========  ===========  ============================  ============================  ==================
 
-The spine is now 292 rows. Its die is 334.58 x 246.24 um, and the bump sites were placed again on it.
+The spine is now 292 rows, and the bump sites were placed again on the taller die. The next section moved
+the whole spine two rows down, to 334.58 x 245.16 um.
 
 Router markers
 --------------
@@ -158,3 +159,110 @@ The exchange detector and the wider loop and step ranges (specification, Open po
 80,107 to 90,498 cells and from 13,921 to 15,135 flops, so its 15 core chains would have held 1,001 to
 1,002 flops. The top has a sixteenth core chain, and 53 scan pin pairs in all. The Model convergence
 record holds the model runs before and after each change.
+
+Spine rows, clock wires and the north channel
+---------------------------------------------
+
+A third release run, of commit 11e0604 with the ECO revision's scripts merged, built both levels and ran
+the slice's whole sign-off, which passed every check (``SIGNOFF PASS weq_slice: 28 passed``). The top's
+floorplan check failed::
+
+    FAIL  pin sides: smp_yq[46] at y 162.048 um is outside the spine (83.160 to 162.000 um)
+    FAIL  pin sides: smp_yq[47] at y 162.432 um is outside the spine (83.160 to 162.000 um)
+    FAIL  pin sides: sym_yq[31] at y 162.336 um is outside the spine (83.160 to 162.000 um)
+
+The flow places the slices 15 rows from the die's south edge and above the spine, and then moves each
+slice to the nearest place where its pins meet the routing tracks. Both rows of slices moved two rows
+down, but the spine's rows and the side pins still followed the settings, so the spine's two lowest rows
+had no cells and its two highest lay under the north slices, and the side pins ran 0.5 um past its top.
+The slices now start 13 rows from the die edge, where their pins meet the tracks, and nothing moves. The
+die is 334.58 x 245.16 um, and the bump sites were placed again.
+
+The ECO script, run on a copy of that build, left the slice unchanged (no hold end under 0 with 10 ps of
+uncertainty, hold at FF +7.2 ps, no pin over 100 ps) and failed the top on four pins over 100 ps::
+
+    clkbuf_4_0__f_ring_clk/A               95.00  157.14  -62.14 (VIOLATED)
+    clkbuf_4_1__f_ring_clk/A               95.00  156.66  -61.66 (VIOLATED)
+    clkbuf_slices23254/A                   95.00  105.61  -10.61 (VIOLATED)
+    clkbuf_1_0__f_core_clk/A               95.00  103.41   -8.41 (VIOLATED)
+
+All four are clock pins, which the ECO may not touch, and the first two break even the base revision's
+150 ps. The tree builder had left four ring clock buffers in the west channel, which has no rows, and the
+step that moves every clock buffer onto a pair of supply stripes took the nearest free pair in each
+buffer's row, which was at the middle of the die, 150 to 165 um away. Each buffer now moves only to a pair
+within two stripe pitches, and is otherwise left to legalization (8 buffers at the top, none in the slice).
+The other two pins are the loads of the root buffer at the clock pin, which drives the spine's tree and the
+slices' branch at the middle of the die over some 150 um. A clock net whose loads lie more than 100 um from
+its driver now gets a repeater halfway, which delays all of its loads alike (two at the top: the root net
+and one ring net, none in the slice). The slice's layout is the same as before, byte for byte.
+
+The first build with both changes placed the spine's logic further into the rows of the channel between
+the north slices, and the floorplan check failed on one bin there::
+
+    FAIL  density: bin at (160, 173) um is 76.0% full, above 74%
+
+The same bin had failed at 78.2% in the first release run. A partial placement blockage over the channel
+(``create_blockage -max_density 50``, hard and then soft) stopped detailed placement, which refused the
+row end caps under it. The channel's rows now start 20 um above the spine: they serve the ring's port
+buffers and repeaters, and the spine's logic stays in the spine.
+
+============================  ==================  ==================  ==================
+Top (trial builds)            release 3 base      spine and clocks    channel rows
+============================  ==================  ==================  ==================
+Commit                        11e0604             b7b2923             7c847a2
+Side pins in the spine        3 outside           all                 all
+Densest 10 um bin             72.8% (320, 154)    76.0% (160, 173)    73.0% (310, 113)
+Worst slew at SS (flow)       157.1 ps (clock)    93.3 ps             93.3 ps
+Setup at SS, hold at FF       +10.0, +12.7 ps     +6.2, +13.0 ps      +10.9, +10.1 ps
+Hold buffers                  0.84%               0.88%               0.63%
+Router violations             0                   0                   0
+============================  ==================  ==================  ==================
+
+
+Release run
+-----------
+
+The release run of commit 7c847a2 (``make signoff THREADS=8 SIGNOFF_CORES=12`` from a clean checkout,
+log kept outside the repository) built both revisions of both levels and passed every project check:
+both equivalence proofs, the four-state reset check, the core-side access check, the scan shift of all
+9 and 53 chains, flat timing at SS and FF, the ECO room count, both floorplan checks and the IR sum.
+The slice passed its whole sign-off::
+
+    SIGNOFF PASS weq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top passed every check but one item::
+
+    FAIL  electrical   12 of 13 items passed, 878 s
+            fail port_buffers : 3 ports meet logic with no buffer or pad between: ring_in_data[42],
+                                ring_in_data[43], ring_in_data[46]
+    SIGNOFF FAIL weq_top (not signed off): 28 passed; failed: electrical
+
+Global placement's timing repair had left each of these ports on a lone buffer of its own. The port
+buffer step keeps a port that already has one, so it added no buffer of its own, and the repair after the
+clock tree, which may change any buffer but the port buffers, took the lone buffer out. The ports then
+drove an OR2 and an OA21 directly. The flow's ECO stage now puts a buffer beside the pin of any port
+that meets logic (``flow/eco.tcl``). A build of the top with that stage (commit da7c19e,
+from the floorplan at three threads, with the same slice) added the three buffers and routed them with no
+violation, and a partial sign-off run of it (``--only electrical,slack,routing,placement``) passed the port
+buffer rule and the other three checks, with the same slack as the release run (+17.4 ps of setup at SS,
++10.0 ps of hold at FF). The slice's layout stays the same byte for byte, since none of its ports meets
+logic. No whole run of the fixed flow was made.
+
+============================  ==================  ========================
+Figure (release run)          weq_slice           weq_top
+============================  ==================  ========================
+Setup at SS (sign-off)        +30.7 ps            +17.4 ps
+Hold at FF (sign-off)         +12.0 ps            +10.0 ps
+Worst data slew (SS)          91.1 ps             91.6 ps
+IR drop VDD, VSS              0.647%, 0.702%      1.620%, 1.703%
+Power (typical, workload)     58.9 mW             293.2 mW
+Utilization, densest bin      66.0%, 72.4%        81.2% with slices, 73.0%
+Hold buffers                  2.74%               0.63%
+============================  ==================  ========================
+
+Across both levels, flat timing read +10.9 ps of setup at SS and +8.2 ps of hold at FF, 32.1 ps of skew
+across the hierarchy at SS (18.7 ps at FF), and 9.2 to 12.4 ps of facing register skew at SS (0.2 to
+2.3 ps at FF). The IR sum was 2.267% on VDD and 2.405% on VSS.
+
+The release run's ECO revision changed nothing at either level, and its sign-off gave the same verdicts,
+the slice passing and the top failing only the same port buffer item (ECO record).

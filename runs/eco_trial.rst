@@ -156,3 +156,5 @@ routed the 710 nets again with no violation, moved no flop, and left setup at SS
 at +12.0 ps, and its netlist was proved equal to the base's. It resized nothing and found no setup miss,
 so resizing and the setup repair remain untried by the final script. The first run above resized 45 cells
 among locked neighbours, but detailed placement has no bound on how far a new or resized cell may move.
+
+The release run later built and signed both ECO levels whole, on the base of commit 7c847a2 (ECO record).

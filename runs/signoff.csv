@@ -1,29 +1,59 @@
 name,figure,value
 weq_slice,bench_symbols_per_cycle,4
-weq_slice,cell_area_um2,7927.95
-weq_slice,core_area_um2,13385.8
-weq_slice,die_area_um2,13385.8
+weq_slice,cell_area_um2,7903.22
+weq_slice,core_area_um2,12688.2
+weq_slice,die_area_um2,12688.2
 weq_slice,excepted_endpoints,261
 weq_slice,exceptions,13
-weq_slice,hold_slack_ns,0.01243
+weq_slice,hold_slack_ns,0.011971
 weq_slice,max_delays_ns,0.678
 weq_slice,period_ns,0.6779
-weq_slice,power_mw,59.1512
-weq_slice,setup_slack_ns,0.020747
+weq_slice,power_mw,58.9285
+weq_slice,setup_slack_ns,0.030745
 weq_slice,synth_cells,41981
 weq_slice,timed_endpoints,28849
-weq_slice,wire_length_um,347779
+weq_slice,wire_length_um,336371
+weq_slice_eco,bench_symbols_per_cycle,4
+weq_slice_eco,cell_area_um2,7903.22
+weq_slice_eco,core_area_um2,12688.2
+weq_slice_eco,die_area_um2,12688.2
+weq_slice_eco,eco_changed_share,0
+weq_slice_eco,excepted_endpoints,261
+weq_slice_eco,exceptions,13
+weq_slice_eco,hold_slack_ns,0.006971
+weq_slice_eco,max_delays_ns,0.678
+weq_slice_eco,period_ns,0.6779
+weq_slice_eco,power_mw,58.9285
+weq_slice_eco,setup_slack_ns,0.030745
+weq_slice_eco,synth_cells,41981
+weq_slice_eco,timed_endpoints,28849
+weq_slice_eco,wire_length_um,336371
 weq_top,bench_symbols_per_cycle,4
-weq_top,cell_area_um2,14062.8
-weq_top,core_area_um2,55231.6
-weq_top,die_area_um2,84700.8
-weq_top,excepted_endpoints,376
+weq_top,cell_area_um2,15508.8
+weq_top,core_area_um2,54202.6
+weq_top,die_area_um2,82026.6
+weq_top,excepted_endpoints,377
 weq_top,exceptions,21
-weq_top,hold_slack_ns,0.012718
+weq_top,hold_slack_ns,0.009954
 weq_top,max_delays_ns,0.678
 weq_top,period_ns,0.6779
-weq_top,power_mw,291.18
-weq_top,setup_slack_ns,0.004995
-weq_top,synth_cells,80101
-weq_top,timed_endpoints,68006
-weq_top,wire_length_um,1.25621e+06
+weq_top,power_mw,293.194
+weq_top,setup_slack_ns,0.017384
+weq_top,synth_cells,90492
+weq_top,timed_endpoints,72859
+weq_top,wire_length_um,1.30379e+06
+weq_top_eco,bench_symbols_per_cycle,4
+weq_top_eco,cell_area_um2,15508.8
+weq_top_eco,core_area_um2,54202.6
+weq_top_eco,die_area_um2,82026.6
+weq_top_eco,eco_changed_share,0
+weq_top_eco,excepted_endpoints,377
+weq_top_eco,exceptions,21
+weq_top_eco,hold_slack_ns,0.004954
+weq_top_eco,max_delays_ns,0.678
+weq_top_eco,period_ns,0.6779
+weq_top_eco,power_mw,293.194
+weq_top_eco,setup_slack_ns,0.017384
+weq_top_eco,synth_cells,90492
+weq_top_eco,timed_endpoints,72859
+weq_top_eco,wire_length_um,1.30379e+06
