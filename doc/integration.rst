@@ -232,6 +232,7 @@ Open items
 
 * Neither revision is signed off. In the release run the top failed the sign-off command's port buffer
   rule on three ring inputs (``ring_in_data[42]``, ``[43]`` and ``[46]``), which drive logic directly. The
-  flow now buffers such ports in its ECO stage, but no whole run of that flow was made. The slice passed.
+  flow now buffers such ports in its ECO stage, and a build of the top with it passed its whole sign-off,
+  but no clean release run of that flow was made. The slice passed.
 * The specification's Open points section lists what remains of the design's function, among them the
   30 and 60 degree links that are still separating at the end of the short polarization cases.

@@ -46,6 +46,7 @@ release 1.0        weq_slice  sign-off          +30.7     0       +12.0 FF   -  
 release 1.0        weq_top    sign-off          +17.4     0       +10.0 FF   -         0       15,509
 release 1.0 ECO    weq_slice  sign-off          +30.7     0       +7.0 FF    -         0       7,903
 release 1.0 ECO    weq_top    sign-off          +17.4     0       +5.0 FF    -         0       15,509
+port buffers       weq_top    sign-off          +17.4     0       +10.0 FF   -         0       15,509
 =================  =========  ================  ========  ======  =========  ========  ======  ==========
 
 DRC is the router's own count at the last step reached, and in a sign-off row the markers of sign-off's

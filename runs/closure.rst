@@ -246,7 +246,15 @@ from the floorplan at three threads, with the same slice) added the three buffer
 violation, and a partial sign-off run of it (``--only electrical,slack,routing,placement``) passed the port
 buffer rule and the other three checks, with the same slack as the release run (+17.4 ps of setup at SS,
 +10.0 ps of hold at FF). The slice's layout stays the same byte for byte, since none of its ports meets
-logic. No whole run of the fixed flow was made.
+logic. A whole sign-off of that top, from a checkout of commit 7a53c7d with the release's slice report,
+then passed::
+
+    PASS  electrical   13 of 13 items passed, 1457 s
+    PASS  mutants      2 of 2 items passed, 3132 s
+    SIGNOFF PASS weq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its mutant check caught top mutant 102 with the new ``exchange_restart`` case, and mutants 9, 23, 91
+and 98 survive as ``signoff/pending`` lists them. No clean ``make signoff`` of the fixed flow was made.
 
 ============================  ==================  ========================
 Figure (release run)          weq_slice           weq_top
