@@ -55,7 +55,8 @@ Liberty    SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT timing at the        ``LE
            pins, each corner written in a session of its own
 Netlist    routed Verilog, with the SRAMs and (at the top) the slices as   ``LEVEL.v``
            instances
-SPEF       parasitics extracted from the routed layout                     ``LEVEL.spef``
+SPEF       parasitics extracted from the routed layout, one file for all   ``LEVEL.spef``
+           corners, since the kit has one set of extraction rules
 SDC        one file per mode (``func``, ``shift``), every budget written   ``LEVEL.func.sdc``,
            out as a number against a register's clock pin, with the        ``LEVEL.shift.sdc``
            revision's hold uncertainty and slew limit
@@ -109,7 +110,7 @@ sample inputs               194     340.5 / 349.0 / 357.7          204.1 / 209.5
 symbol outputs              130     337.7 / 342.3 / 346.6          201.2 / 204.6 / 208.1
 ==========================  ======  =============================  =============================
 
-The figures are those of the release run of commit 7c847a2, and both revisions have them, since the ECO
+The figures are those of release 1.0 (the release run of commit 67366b9), and both revisions have them, since the ECO
 keeps the clock tree. The budgets count from the mean over the top's own registers, and the means of the
 two edge groups lie within 4 ps of it. Inside the block the registers' clock arrivals spread by 32.1 ps at
 SS across the hierarchy (18.7 ps at FF), and facing registers of a slice and the spine by at most 12.4 ps.
@@ -188,7 +189,7 @@ Static drop                top 1.620% on VDD and 1.703% on VSS, worst at the Y p
 =========================  =====================================================================
 
 The sites are those of the bump file, and the power, drops and currents those of the top's sign-off in
-the release run of commit 7c847a2. The average current is the rail's current over its bumps. The largest
+release 1.0. The average current is the rail's current over its bumps. The largest
 is the sum of the IR analysis's branch currents that leave the contacts of one bump, as
 ``scripts/bump_current.py`` reads them from that run's IR folder.
 
@@ -230,9 +231,8 @@ concatenated, compressed or multiplexed. The longest chain is 940 flops, so a fu
 Open items
 ----------
 
-* Neither revision is signed off. In the release run the top failed the sign-off command's port buffer
-  rule on three ring inputs (``ring_in_data[42]``, ``[43]`` and ``[46]``), which drive logic directly. The
-  flow now buffers such ports in its ECO stage, and a build of the top with it passed its whole sign-off,
-  but no clean release run of that flow was made. The slice passed.
+* Both revisions are signed off at both levels in release 1.0. Its timing rests on typical-only memory
+  views, and the top's on the slice's timing views, so it is an estimate. The command's DRC deck ran on a
+  sample of 10 um windows at each level.
 * The specification's Open points section lists what remains of the design's function, among them the
   30 and 60 degree links that are still separating at the end of the short polarization cases.

@@ -636,8 +636,8 @@ keeps the ECO's rules from the start. It is repaired for hold with at least 5 ps
 uncertainty, in shift mode as well as in functional mode, and for slew to a target below 100 ps. The scan
 paths need the margin as much as any, because a chain links neighbouring flops with short wires. Before the
 base is frozen, the paths of the routed base that would still fail the ECO's hold uncertainty or slew limit
-are counted, with the instances that their repair would touch, against 4% of the level's instances. In the
-release run no endpoint and no pin fails them at either level, against room for 2,427 changes in the slice
+are counted, with the instances that their repair would touch, against 4% of the level's instances. In
+release 1.0 no endpoint and no pin fails them at either level, against room for 2,427 changes in the slice
 and 4,572 at the top, so the ECO changes nothing (ECO record). The extra hold margin is paid in hold
 buffers, which stay at 2.74% of cell area in the slice and 0.63% at the top.
 
@@ -836,7 +836,7 @@ whole sign-off runs, which found the handshake and mirror assertions armed befor
 gate-level runs from random starts. A later change to ``rtl/`` needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit message. Two changes came after the freeze, both
 from this section's Open points: the exchange detector and the wider carrier loop gain range. Release 1.0
-(the release run of commit 7c847a2) holds the RTL as it stands, and the ECO revision changes no RTL.
+(the release run of commit 67366b9) holds the RTL as it stands, and the ECO revision changes no RTL.
 
 Open points
 -----------

@@ -42,18 +42,23 @@ ECO trial          weq_top    ECO, sign-off     +5.0      0       +7.7 FF    -  
 release 3          weq_slice  sign-off          +30.7     0       +12.0 FF   -         0       7,903
 release 3          weq_top    GDS               +10.0     0       +12.7 FF   0         0       16,136
 channel rows       weq_top    GDS               +10.9     0       +10.1 FF   0         0       15,609
+release 4          weq_slice  sign-off          +30.7     0       +12.0 FF   -         0       7,903
+release 4          weq_top    sign-off          +17.4     0       +10.0 FF   -         0       15,509
+release 4 ECO      weq_slice  sign-off          +30.7     0       +7.0 FF    -         0       7,903
+release 4 ECO      weq_top    sign-off          +17.4     0       +5.0 FF    -         0       15,509
+port buffers       weq_top    sign-off          +17.4     0       +10.0 FF   -         0       15,509
 release 1.0        weq_slice  sign-off          +30.7     0       +12.0 FF   -         0       7,903
 release 1.0        weq_top    sign-off          +17.4     0       +10.0 FF   -         0       15,509
 release 1.0 ECO    weq_slice  sign-off          +30.7     0       +7.0 FF    -         0       7,903
 release 1.0 ECO    weq_top    sign-off          +17.4     0       +5.0 FF    -         0       15,509
-port buffers       weq_top    sign-off          +17.4     0       +10.0 FF   -         0       15,509
 =================  =========  ================  ========  ======  =========  ========  ======  ==========
 
 DRC is the router's own count at the last step reached, and in a sign-off row the markers of sign-off's
 router check (the ECO trial rows give the router's own count, because their partial runs left routing
-out, and their timing is the ECO's, with 10 ps of hold uncertainty); the sign-off rows' DRC decks found no error beyond a stock block's. Area is that of the
-level's standard cells and taps, without memories or slices. The top's synthesized
-area leaves out the slices, which it reads as black boxes.
+out, and their timing is the ECO's, with 10 ps of hold uncertainty). The sign-off rows' DRC decks found no
+error beyond a stock block's. Area is that of the level's standard cells and taps, without memories or
+slices. The top's synthesized area leaves out the slices, which it reads as black boxes. Release 4 is the
+release run of commit 7c847a2, and release 1.0 that of commit 67366b9.
 
 =============================  ====================================================================
 Record                         What it decided

@@ -3,8 +3,8 @@ Closure
 
 This record covers the work from the first full pass to the release run: the slice at 66%, the top's
 clock branch to the slices, its IR drop and bump sites, the spine height, and the two RTL changes of the
-specification's Open points. Trial builds ran in build folders of their own from the commits named; the
-release run is the last section.
+specification's Open points. Trial builds ran in build folders of their own from the commits named.
+The last two sections are the fourth release run and release 1.0, the run that the README gives.
 
 Slice at 66%
 ------------
@@ -219,8 +219,8 @@ Router violations             0                   0                   0
 ============================  ==================  ==================  ==================
 
 
-Release run
------------
+Fourth release run
+------------------
 
 The release run of commit 7c847a2 (``make signoff THREADS=8 SIGNOFF_CORES=12`` from a clean checkout,
 log kept outside the repository) built both revisions of both levels and passed every project check:
@@ -272,5 +272,59 @@ Across both levels, flat timing read +10.9 ps of setup at SS and +8.2 ps of hold
 across the hierarchy at SS (18.7 ps at FF), and 9.2 to 12.4 ps of facing register skew at SS (0.2 to
 2.3 ps at FF). The IR sum was 2.267% on VDD and 2.405% on VSS.
 
-The release run's ECO revision changed nothing at either level, and its sign-off gave the same verdicts,
-the slice passing and the top failing only the same port buffer item (ECO record).
+That run's ECO revision changed nothing at either level, and its sign-off gave the same verdicts, the slice
+passing and the top failing only the same port buffer item.
+
+Release 1.0
+-----------
+
+Release 1.0 is the release run of commit 67366b9, the first clean ``make signoff THREADS=8
+SIGNOFF_CORES=12`` with the port buffer fix (log kept outside the repository). It built both revisions of
+both levels from an empty build folder in 3 h 38 min, and every project check passed again: both
+equivalence proofs, the four-state reset check, the core-side access check, the scan shift of all 9 and 53
+chains, flat timing at SS and FF, the ECO room count, both floorplan checks, the IR sums, and the ECO's
+equivalence, constraint and flop checks. Every level of both revisions passed its whole sign-off::
+
+    SIGNOFF PASS weq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS weq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS weq_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS weq_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's flow added exactly the three port buffers of the fix (114,316 instances besides taps, three
+more than the fourth run), and every other figure of both levels repeated that run's,
+as expected at a pinned thread count, apart from the top's cell area and wire length in their last digit. The top's mutant check left survivors 9, 23, 91 and 98, the ones
+that ``signoff/pending`` lists, and caught 102 with the ``exchange_restart`` case.
+
+============================  ==================  ========================
+Figure (release 1.0)          weq_slice           weq_top
+============================  ==================  ========================
+Verdict, base and ECO         PASS, PASS          PASS, PASS
+Setup at SS (sign-off)        +30.7 ps            +17.4 ps
+Hold at FF (sign-off)         +12.0 ps            +10.0 ps
+Worst data slew (SS)          91.1 ps             91.6 ps
+IR drop VDD, VSS              0.647%, 0.702%      1.620%, 1.703%
+Power (typical, workload)     58.9 mW             293.2 mW
+Utilization, densest bin      66.0%, 72.4%        81.2% with slices, 73.0%
+Hold buffers                  2.74%               0.63%
+============================  ==================  ========================
+
+Flat timing read +10.9 ps of setup at SS and +8.2 ps of hold at FF across both levels, 32.1 ps of skew
+across the hierarchy at SS (18.7 ps at FF), and 9.2 to 12.4 ps of facing register skew at SS (0.2 to
+2.3 ps at FF). The IR sums were 2.267% on VDD and 2.405% on VSS.
+
+What the run left out or noted:
+
+* The command's DRC deck runs on a sample of 10 um windows: 36 of the slice's 128 and 170 of the top's
+  850 in each run. Two more draws of the slice (``--only drc --seed 2`` and ``--seed 3`` on the release
+  build) passed too, and the three draws together reached about 82 of its 128 windows. A second draw of the top
+  (``--seed 2``) passed as well, and the two reached about 230 of its 850 windows. The window counts of
+  the union are estimates, from the middle of each window's shapes. The rest of the layout was not
+  checked by the deck.
+* The bench's runs took 45 s in the top's run, on a machine busy with the sign-off's other checks,
+  against the command's 40 s guide for all runs together (a note, not a failure). A partial run under a
+  lighter load took 37.5 s (testbench notes).
+* The sign-off command's comparison of the top's netlist with its RTL left 98 of 52,146 compare points
+  undecided (the product registers of the exchange detector and the error registers of both carrier
+  loops, all behind multipliers), and they rest on 64 random runs of 20,000 cycles with no difference. The
+  project's own proofs of both finished netlists (``make equiv``) are whole proofs, with ``scan_en`` and
+  ``test_mode`` held at 0.

@@ -4,8 +4,8 @@ ECO revision
 The ECO revision raises the hold uncertainty from 5 to 10 ps and lowers the slew limit on data nets from
 150 to 100 ps. ``make eco`` runs ``eco/weq_slice.tcl`` and then ``eco/weq_top.tcl`` on each level's routed
 base database before fill, the top on the ECO slice's abstract and timing views, and writes the revision
-under ``build/eco``. This record is the ECO part of the release run of commit 7c847a2 (``make signoff``
-from a clean checkout, the run that the README's table gives). The ECO trial record shows the same scripts
+under ``build/eco``. This record is the ECO part of release 1.0, the release run of commit 67366b9
+(``make signoff`` from a clean checkout, the run that the README's table gives). The ECO trial record shows the same scripts
 on an earlier base, where they had work to do.
 
 Before the ECO
@@ -19,7 +19,7 @@ enable held at 0 and again free for the shift paths, and counts the hold ends un
     eco: before, 0 hold ends miss with scan_en at 0 and 0 with it free, 0 pins over 100 ps
     eco: before, FF setup 162.2 ps, hold 7.2 ps (7.2 ps with scan_en free)
 
-    eco: base has 114313 instances besides taps, 15141 of them sequential, and 0 router violations
+    eco: base has 114316 instances besides taps, 15141 of them sequential, and 0 router violations
     eco: before, 0 hold ends miss with scan_en at 0 and 0 with it free, 0 pins over 100 ps
     eco: before, FF setup 188.1 ps, hold 5.1 ps (5.1 ps with scan_en free)
 
@@ -27,7 +27,7 @@ Nothing fails the new rules, so neither level needs a change. The base flow repa
 its own uncertainty, in shift mode as well, and holds data slew to 95 ps (specification, Timing budgets),
 so the base already meets the ECO's rules. The project's ECO room count on the same build read the same:
 no endpoint and no pin at either level in either mode, against room for 2,427 changes in the slice and
-4,572 at the top.
+4,572 at the top. The fourth release run, of commit 7c847a2, read the same at both levels.
 
 The first copy of this build that the ECO ran on, before the clock tree fix of the Closure record, failed
 the top on four clock pins over 100 ps (157.1 ps at two ring clock buffers). The ECO may not touch the
@@ -43,7 +43,7 @@ The ECO
     eco: 0 flops moved, 0 nets routed again
     eco: weq_slice PASS
 
-    eco: 0 added, 0 resized, 0 moved, 0 removed: 0 of 114313 instances (0.00%, limit 4%)
+    eco: 0 added, 0 resized, 0 moved, 0 removed: 0 of 114316 instances (0.00%, limit 4%)
     eco: 0 flops moved, 0 nets routed again
     eco: weq_top PASS
 
@@ -73,28 +73,27 @@ goals hold the changes within 4% of the base's instances and the exceptions to t
     SIGNOFF PASS weq_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
             pass eco_changed_share : 0 (at most 0.04)
             pass exceptions : 13 (at most 13)
-    SIGNOFF FAIL weq_top_eco (not signed off): 29 passed; failed: electrical
-            fail port_buffers : 3 ports meet logic with no buffer or pad between: ring_in_data[42],
-                                ring_in_data[43], ring_in_data[46]
+    SIGNOFF PASS weq_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
             pass eco_changed_share : 0 (at most 0.04)
             pass exceptions : 21 (at most 21)
 
-The top's one miss is the base's, which the ECO keeps because it changes nothing, and the Closure record
-gives its cause and the fix in the base flow. Both frozen checks found no change of logic, clock tree,
-ports, pins or outline. The ECO revision's IR drop, power and hand-off views equal the base's, and each
-level's views and sign-off report stand under ``build/handoff/eco/LEVEL/``.
+Both frozen checks found no change of logic, clock tree, ports, pins or outline. The ECO revision's IR
+drop, power and hand-off views equal the base's, and each level's views and sign-off report stand under
+``build/handoff/eco/LEVEL/``. In the fourth release run the ECO top failed the port buffer rule of its
+base, which the ECO keeps because it changes nothing, and the fix went into the base flow (Closure
+record).
 
 ==========================  ==================  ==================  ==================  ==================
 Figure                      Slice, base         Slice, ECO          Top, base           Top, ECO
 ==========================  ==================  ==================  ==================  ==================
 Hold ends under 0 (10 ps)   0                   0                   0                   0
 Pins over 100 ps            0                   0                   0                   0
-Changes against 4%          -                   0 of 60,691         -                   0 of 114,313
+Changes against 4%          -                   0 of 60,691         -                   0 of 114,316
 Flops and macros moved      -                   0 of 6,511          -                   0 of 15,141
 Setup at SS (sign-off)      +30.7 ps            +30.7 ps            +17.4 ps            +17.4 ps
 Hold at FF (sign-off)       +12.0 ps (5 ps)     +7.0 ps (10 ps)     +10.0 ps (5 ps)     +5.0 ps (10 ps)
 Worst data slew (SS)        91.1 ps             91.1 ps             91.6 ps             91.6 ps
-Verdict                     PASS                PASS                FAIL, port buffers  FAIL, port buffers
+Verdict                     PASS                PASS                PASS                PASS
 ==========================  ==================  ==================  ==================  ==================
 
 What was not run: the ECO's scripts had nothing to repair in this run, so their repair, legalization and

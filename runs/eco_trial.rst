@@ -157,4 +157,4 @@ at +12.0 ps, and its netlist was proved equal to the base's. It resized nothing 
 so resizing and the setup repair remain untried by the final script. The first run above resized 45 cells
 among locked neighbours, but detailed placement has no bound on how far a new or resized cell may move.
 
-The release run later built and signed both ECO levels whole, on the base of commit 7c847a2 (ECO record).
+Release 1.0 later built and signed both ECO levels whole, on the base of commit 67366b9 (ECO record).

@@ -29,7 +29,7 @@ weq_slice_eco,synth_cells,41981
 weq_slice_eco,timed_endpoints,28849
 weq_slice_eco,wire_length_um,336371
 weq_top,bench_symbols_per_cycle,4
-weq_top,cell_area_um2,15508.8
+weq_top,cell_area_um2,15509
 weq_top,core_area_um2,54202.6
 weq_top,die_area_um2,82026.6
 weq_top,excepted_endpoints,377
@@ -41,9 +41,9 @@ weq_top,power_mw,293.194
 weq_top,setup_slack_ns,0.017384
 weq_top,synth_cells,90492
 weq_top,timed_endpoints,72859
-weq_top,wire_length_um,1.30379e+06
+weq_top,wire_length_um,1.3038e+06
 weq_top_eco,bench_symbols_per_cycle,4
-weq_top_eco,cell_area_um2,15508.8
+weq_top_eco,cell_area_um2,15509
 weq_top_eco,core_area_um2,54202.6
 weq_top_eco,die_area_um2,82026.6
 weq_top_eco,eco_changed_share,0
@@ -56,4 +56,4 @@ weq_top_eco,power_mw,293.194
 weq_top_eco,setup_slack_ns,0.017384
 weq_top_eco,synth_cells,90492
 weq_top_eco,timed_endpoints,72859
-weq_top_eco,wire_length_um,1.30379e+06
+weq_top_eco,wire_length_um,1.3038e+06
