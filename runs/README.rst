@@ -51,6 +51,10 @@ release 1.0        weq_slice  sign-off          +30.7     0       +12.0 FF   -  
 release 1.0        weq_top    sign-off          +17.4     0       +10.0 FF   -         0       15,509
 release 1.0 ECO    weq_slice  sign-off          +30.7     0       +7.0 FF    -         0       7,903
 release 1.0 ECO    weq_top    sign-off          +17.4     0       +5.0 FF    -         0       15,509
+1.0 repeat         weq_slice  sign-off          +30.7     0       +12.0 FF   -         0       7,903
+1.0 repeat         weq_top    sign-off          +17.4     0       +10.0 FF   -         0       15,509
+1.0 repeat ECO     weq_slice  sign-off          +30.7     0       +7.0 FF    -         0       7,903
+1.0 repeat ECO     weq_top    sign-off          +17.4     0       +5.0 FF    -         0       15,509
 =================  =========  ================  ========  ======  =========  ========  ======  ==========
 
 DRC is the router's own count at the last step reached, and in a sign-off row the markers of sign-off's
@@ -58,7 +62,8 @@ router check (the ECO trial rows give the router's own count, because their part
 out, and their timing is the ECO's, with 10 ps of hold uncertainty). The sign-off rows' DRC decks found no
 error beyond a stock block's. Area is that of the level's standard cells and taps, without memories or
 slices. The top's synthesized area leaves out the slices, which it reads as black boxes. Release 4 is the
-release run of commit 7c847a2, and release 1.0 that of commit 67366b9.
+release run of commit 7c847a2, release 1.0 that of commit 67366b9, and 1.0 repeat the same run made
+again in a fresh clone of commit aa22f96, whose build inputs are those of 67366b9.
 
 =============================  ====================================================================
 Record                         What it decided
@@ -85,7 +90,8 @@ Record                         What it decided
                                paths keep the top's setup
 ``closure.rst``                the slice at 66%, its IR drop, the top's bumps and IR drop, the
                                slices' clock branch, the spine height, the RTL changes, the spine
-                               rows, long clock wires and north channel rows, and the release run
+                               rows, long clock wires and north channel rows, the release run and
+                               its repeat
 ``eco.rst``                    the ECO revision in the release run: nothing fails its rules, no
                                change, and its sign-off
 =============================  ====================================================================

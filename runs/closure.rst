@@ -328,3 +328,31 @@ What the run left out or noted:
   loops, all behind multipliers), and they rest on 64 random runs of 20,000 cycles with no difference. The
   project's own proofs of both finished netlists (``make equiv``) are whole proofs, with ``scan_en`` and
   ``test_mode`` held at 0.
+* The same comparison of the slice left 972 of its 21,195 compare points to the random runs (64 runs of
+  20,000 cycles, no difference). They are the product registers of the derotator, the error's back-rotation,
+  the error generator's squares and products, and some of the gradient unit's half products. This figure
+  was read in the repeat of the release below, whose slice netlist is the release's.
+
+Release 1.0 repeated
+--------------------
+
+The build folder of release 1.0 was not kept, so the release run was made once more in a fresh clone of
+commit aa22f96, which changes only records against 67366b9, with the same ``make signoff THREADS=8
+SIGNOFF_CORES=12`` and an empty build folder. Every figure that the sign-off command records
+(``runs/signoff.csv``) came out the same at all four levels, and so did the project's checks: flat timing
+(+10.9 ps of setup at SS, +8.2 ps of hold at FF, 32.1 ps of skew across the hierarchy, 9.2 to 12.4 ps of
+facing register skew at SS), the IR sums (2.267% and 2.405%), the scan shift of all 9 and 53 chains, and
+the ECO's checks (0 flops or macros added, removed, resized or moved)::
+
+    SIGNOFF PASS weq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS weq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS weq_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS weq_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The repeat took 4 h 36 min, against 3 h 38 min for release 1.0, with a CI check and further DRC draws
+of the slice running beside it for part of the time.
+
+The top's bench took 57 s in this run (``note: the runs took 57 s in all; over 40 s makes gatesim and
+mutants slow``), and 54 s in the ECO revision's run, while the command ran its other checks on the same
+12 cores. The same runs took 45 s in release 1.0 and 37.5 s under a light load, so the figure follows
+the machine's load. It stays a note of the command, and the bench's length is unchanged.
