@@ -356,3 +356,11 @@ The top's bench took 57 s in this run (``note: the runs took 57 s in all; over 4
 mutants slow``), and 54 s in the ECO revision's run, while the command ran its other checks on the same
 12 cores. The same runs took 45 s in release 1.0 and 37.5 s under a light load, so the figure follows
 the machine's load. It stays a note of the command, and the bench's length is unchanged.
+
+On the repeat's build, four more draws of the slice's DRC windows (``signoff run signoff/weq_slice.toml
+--only drc --seed N`` for N of 2 to 5) passed, each on 36 windows. With the draw of the whole run, the
+five reached about 101 of the slice's 128 windows (estimated from the middle of each window's shapes).
+The slice's ECO run drew the same windows as its base run. A draw of the top with seed 3 passed on 170
+windows, and with the whole run's draw it reached about 234 of the top's 850. The draw with seed 2 of
+release 1.0's build was not counted into that union, whose window files were not kept. The rest of both
+layouts was not checked by the deck.
