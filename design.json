@@ -2,6 +2,7 @@
   "top": "weq_top",
   "files": [
     "rtl/common/weq_pkg.sv",
+    "rtl/common/weq_clock_gate.sv",
     "rtl/common/weq_reset_sync.sv",
     "rtl/common/weq_ring_stop.sv",
     "rtl/common/weq_sync.sv",

@@ -1,7 +1,8 @@
 // Symbol slice. It filters one window per cycle through the sixteen real FIRs, derotates the result into the
 // soft symbol z, forms the adaptation error and returns the partial gradients of every tap. Every port is
-// registered at the pin. The carrier phase, mode and adapt enable of a slot arrive with its FIR output, and
-// we delay the phase with the slot so that its error is rotated back by the same angle.
+// registered at the pin but the tap strobes, which open the clock gates of the tap registers in the cycle
+// that the new taps arrive. The carrier phase, mode and adapt enable of a slot arrive with its FIR output,
+// and we delay the phase with the slot so that its error is rotated back by the same angle.
 module weq_slice
   import weq_pkg::*;
 (
@@ -15,6 +16,7 @@ module weq_slice
   input  logic [TAPS*SMP_W-1:0]     win_yi,
   input  logic [TAPS*SMP_W-1:0]     win_yq,
   input  logic [NTAPS*TAP_W-1:0]    tap_h,
+  input  logic [FIRS-1:0]           tap_strobe,
   input  logic [CS_W-1:0]           cs_x_cos,
   input  logic [CS_W-1:0]           cs_x_sin,
   input  logic [CS_W-1:0]           cs_y_cos,
@@ -50,13 +52,32 @@ module weq_slice
     ring_reset_n <= ring_rst_n;
   end
 
-  // window and tap port registers
+  // window port register
   logic [STREAMS*TAPS*SMP_W-1:0] window;
-  logic [NTAPS*TAP_W-1:0]        taps;
 
   always_ff @(posedge core_clk) begin
     window <= {win_yq, win_yi, win_xq, win_xi};
-    taps <= tap_h;
+  end
+
+  // Tap port registers, one gated group per output and input stream
+  // The strobe comes straight from the top's strobe register and is the gate's enable, with no
+  // register at the pin, because a registered strobe would open the gate a cycle after the taps
+  // arrive. The top holds it open during core reset, so these registers have no reset of their own.
+  logic [NTAPS*TAP_W-1:0] taps;
+
+  for (genvar g = 0; g < FIRS; g++) begin : g_tap_group
+    logic tap_clk;
+
+    weq_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (tap_strobe[g]),
+      .test_enable (test_mode),
+      .gated_clk   (tap_clk)
+    );
+
+    always_ff @(posedge tap_clk) begin
+      taps[g*TAPS*TAP_W +: TAPS*TAP_W] <= tap_h[g*TAPS*TAP_W +: TAPS*TAP_W];
+    end
   end
 
   // slot valid from the window register to the z register
@@ -195,6 +216,7 @@ module weq_slice
   weq_slice_regs u_regs (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .test_mode     (test_mode),
     .core_req      (core_req),
     .core_we       (core_we),
     .core_addr     (core_addr),

@@ -2,6 +2,7 @@
 module weq_slice_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        core_req,
   input  logic        core_we,
   input  logic [9:0]  core_addr,
@@ -35,8 +36,17 @@ module weq_slice_regs (
     end
   end
 
-  // settings
-  always_ff @(posedge clk) begin
+  // settings, clocked only for a write or during reset
+  logic settings_clk;
+
+  weq_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (start & core_we)),
+    .test_enable (test_mode),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       r2_cma <= 16'd3015;
       r_mma <= 16'd2053;

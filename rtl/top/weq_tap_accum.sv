@@ -9,6 +9,7 @@ module weq_tap_accum
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic [NTAPS*GRAD_W-1:0] pg0,
   input  logic [NTAPS*GRAD_W-1:0] pg1,
@@ -23,7 +24,9 @@ module weq_tap_accum
   output logic [31:0] tap_rd_data,
 
   output logic [NTAPS*TAP_W-1:0] taps_west,
-  output logic [NTAPS*TAP_W-1:0] taps_east
+  output logic [NTAPS*TAP_W-1:0] taps_east,
+  output logic [FIRS-1:0] tap_strobe_west,
+  output logic [FIRS-1:0] tap_strobe_east
 );
 
   localparam int SUMS_W = NTAPS / 2 * (GRAD_W + 1);
@@ -41,6 +44,7 @@ module weq_tap_accum
   ) u_west (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .pg_north(pg0),
     .pg_south(pg2),
     .mu(mu),
@@ -53,7 +57,8 @@ module weq_tap_accum
     .tap_wr_value(tap_wr_value),
     .tap_rd_index(tap_rd_index),
     .rd_data(read_west),
-    .taps(taps_west)
+    .taps(taps_west),
+    .tap_strobe(tap_strobe_west)
   );
 
   weq_tap_half #(
@@ -61,6 +66,7 @@ module weq_tap_accum
   ) u_east (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .pg_north(pg1),
     .pg_south(pg3),
     .mu(mu),
@@ -73,7 +79,8 @@ module weq_tap_accum
     .tap_wr_value(tap_wr_value),
     .tap_rd_index(tap_rd_index),
     .rd_data(read_east),
-    .taps(taps_east)
+    .taps(taps_east),
+    .tap_strobe(tap_strobe_east)
   );
 
   // An index selects an entry in at most one half, and the other half's register reads zero.
@@ -90,5 +97,8 @@ module weq_tap_accum
   end
 
   mirror_equals_tap: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) taps_west == taps_east);
+
+  // A group's taps and mirrors load in the same cycles, so both halves' strobes agree.
+  strobes_agree: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) tap_strobe_west == tap_strobe_east);
 
 endmodule

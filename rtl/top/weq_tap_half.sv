@@ -3,7 +3,9 @@
 // The half sums every tap's gradients of its two slices, sends the sums of the far half's taps
 // across, and accumulates its own taps, those of input streams XI and XQ in the west (EAST = 0) and
 // YI and YQ in the east. Its tap registers hold its own taps and mirrors of the far half's taps, and a
-// mirror follows its tap by the 2-bit change that the far half sends.
+// mirror follows its tap by the 2-bit change that the far half sends. The tap and mirror registers of
+// each output and input stream share a clock gate, which opens in the cycles that one of them loads,
+// and a strobe register beside them tells the slices' gate of that group to open one cycle later.
 module weq_tap_half
   import weq_pkg::*;
 #(
@@ -11,6 +13,7 @@ module weq_tap_half
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic [NTAPS*GRAD_W-1:0] pg_north,
   input  logic [NTAPS*GRAD_W-1:0] pg_south,
@@ -27,7 +30,8 @@ module weq_tap_half
   input  logic [7:0] tap_rd_index,
   output logic [ACC_W-7+TAP_W-1:0] rd_data,
 
-  output logic [NTAPS*TAP_W-1:0] taps
+  output logic [NTAPS*TAP_W-1:0] taps,
+  output logic [FIRS-1:0] tap_strobe
 );
 
   localparam int HALF_TAPS = NTAPS / 2;
@@ -44,6 +48,11 @@ module weq_tap_half
     stream = 2 * int'(east) + (n / TAPS) % 2;
     position = n % TAPS;
     return (output_index * STREAMS + stream) * TAPS + position;
+  endfunction
+
+  // Group of output and input stream of entry n of a half's own taps (mirror = 0) or mirrors
+  function automatic int group_index(input bit east, input int n);
+    return tap_index(east, n) / TAPS;
   endfunction
 
   function automatic bit is_main_tap(input int b);
@@ -90,6 +99,47 @@ module weq_tap_half
 
   for (genvar n = 0; n < HALF_TAPS; n++) begin : g_far_sum
     assign far_sum_out[n*SUM_W +: SUM_W] = half_sum[tap_index(!EAST, n)];
+  end
+
+  // Load enables of the tap and mirror registers, c19
+  logic [HALF_TAPS-1:0] own_load;
+  logic [HALF_TAPS-1:0] mirror_load;
+  logic [FIRS/2-1:0] own_group_load;
+  logic [FIRS/2-1:0] mirror_group_load;
+  logic [FIRS/2-1:0] own_clk;
+  logic [FIRS/2-1:0] mirror_clk;
+  logic [FIRS-1:0] group_load;
+
+  // The gates also open during reset, which is how the gated registers take their reset values.
+  for (genvar k = 0; k < FIRS/2; k++) begin : g_group
+    assign own_group_load[k] = ~rst_n | (|own_load[k*TAPS +: TAPS]);
+    assign mirror_group_load[k] = ~rst_n | (|mirror_load[k*TAPS +: TAPS]);
+
+    weq_clock_gate u_own_gate (
+      .clk(clk),
+      .enable(own_group_load[k]),
+      .test_enable(test_mode),
+      .gated_clk(own_clk[k])
+    );
+
+    weq_clock_gate u_mirror_gate (
+      .clk(clk),
+      .enable(mirror_group_load[k]),
+      .test_enable(test_mode),
+      .gated_clk(mirror_clk[k])
+    );
+
+    assign group_load[group_index(EAST, k*TAPS)] = own_group_load[k];
+    assign group_load[group_index(!EAST, k*TAPS)] = mirror_group_load[k];
+  end
+
+  // Strobes to the slices, which reset open
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap_strobe <= '1;
+    end else begin
+      tap_strobe <= group_load;
+    end
   end
 
   // Own taps
@@ -143,7 +193,7 @@ module weq_tap_half
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge own_clk[n / TAPS]) begin
       if (!rst_n) begin
         tap <= RESET_TAP;
       end else if (write_hit) begin
@@ -155,6 +205,7 @@ module weq_tap_half
 
     // A change is -1, 0 or +1, so its two low bits carry it whole.
     assign step_out[n*2 +: 2] = tap_next[1:0] - tap[1:0];
+    assign own_load[n] = write_hit | (step_out[n*2 +: 2] != 2'b00);
 
     assign taps[B*TAP_W +: TAP_W] = tap;
     assign read_entry[n] = (tap_rd_index == 8'(B)) ? {accumulator[ACC_W-1:7], tap} : '0;
@@ -165,12 +216,16 @@ module weq_tap_half
     localparam int B = tap_index(!EAST, n);
     localparam logic [TAP_W-1:0] RESET_TAP = is_main_tap(B) ? TAP_W'(64) : '0;
 
+    logic write_hit;
     logic [TAP_W-1:0] mirror;
 
-    always_ff @(posedge clk) begin
+    assign write_hit = write_en && (write_index == 8'(B));
+    assign mirror_load[n] = write_hit | (step_in[n*2 +: 2] != 2'b00);
+
+    always_ff @(posedge mirror_clk[n / TAPS]) begin
       if (!rst_n) begin
         mirror <= RESET_TAP;
-      end else if (write_en && (write_index == 8'(B))) begin
+      end else if (write_hit) begin
         mirror <= write_value;
       end else begin
         case (step_in[n*2 +: 2])

@@ -95,6 +95,8 @@ module weq_top
   logic [3:0] cs_adapt;
   logic [NTAPS*TAP_W-1:0] taps_west;
   logic [NTAPS*TAP_W-1:0] taps_east;
+  logic [FIRS-1:0] tap_strobe_west;
+  logic [FIRS-1:0] tap_strobe_east;
   logic [NTAPS*GRAD_W-1:0] pg0;
   logic [NTAPS*GRAD_W-1:0] pg1;
   logic [NTAPS*GRAD_W-1:0] pg2;
@@ -123,6 +125,7 @@ module weq_top
     .win_yi(windows[0*WINDOW_W + 2*TAPS*SMP_W +: TAPS*SMP_W]),
     .win_yq(windows[0*WINDOW_W + 3*TAPS*SMP_W +: TAPS*SMP_W]),
     .tap_h(taps_west),
+    .tap_strobe(tap_strobe_west),
     .cs_x_cos(cs[0*36 + 0*CS_W +: CS_W]),
     .cs_x_sin(cs[0*36 + 1*CS_W +: CS_W]),
     .cs_y_cos(cs[0*36 + 2*CS_W +: CS_W]),
@@ -156,6 +159,7 @@ module weq_top
     .win_yi(windows[1*WINDOW_W + 2*TAPS*SMP_W +: TAPS*SMP_W]),
     .win_yq(windows[1*WINDOW_W + 3*TAPS*SMP_W +: TAPS*SMP_W]),
     .tap_h(taps_east),
+    .tap_strobe(tap_strobe_east),
     .cs_x_cos(cs[1*36 + 0*CS_W +: CS_W]),
     .cs_x_sin(cs[1*36 + 1*CS_W +: CS_W]),
     .cs_y_cos(cs[1*36 + 2*CS_W +: CS_W]),
@@ -189,6 +193,7 @@ module weq_top
     .win_yi(windows[2*WINDOW_W + 2*TAPS*SMP_W +: TAPS*SMP_W]),
     .win_yq(windows[2*WINDOW_W + 3*TAPS*SMP_W +: TAPS*SMP_W]),
     .tap_h(taps_west),
+    .tap_strobe(tap_strobe_west),
     .cs_x_cos(cs[2*36 + 0*CS_W +: CS_W]),
     .cs_x_sin(cs[2*36 + 1*CS_W +: CS_W]),
     .cs_y_cos(cs[2*36 + 2*CS_W +: CS_W]),
@@ -222,6 +227,7 @@ module weq_top
     .win_yi(windows[3*WINDOW_W + 2*TAPS*SMP_W +: TAPS*SMP_W]),
     .win_yq(windows[3*WINDOW_W + 3*TAPS*SMP_W +: TAPS*SMP_W]),
     .tap_h(taps_east),
+    .tap_strobe(tap_strobe_east),
     .cs_x_cos(cs[3*36 + 0*CS_W +: CS_W]),
     .cs_x_sin(cs[3*36 + 1*CS_W +: CS_W]),
     .cs_y_cos(cs[3*36 + 2*CS_W +: CS_W]),
@@ -280,6 +286,7 @@ module weq_top
   weq_tap_accum u_tap_accum (
     .clk(core_clk),
     .rst_n(core_rst_n_top),
+    .test_mode(test_mode),
     .pg0(pg0),
     .pg1(pg1),
     .pg2(pg2),
@@ -291,7 +298,9 @@ module weq_top
     .tap_rd_index(tap_rd_index),
     .tap_rd_data(tap_rd_data),
     .taps_west(taps_west),
-    .taps_east(taps_east)
+    .taps_east(taps_east),
+    .tap_strobe_west(tap_strobe_west),
+    .tap_strobe_east(tap_strobe_east)
   );
 
   // Carrier recovery
@@ -372,6 +381,7 @@ module weq_top
   weq_top_regs u_top_regs (
     .clk(core_clk),
     .rst_n(core_rst_n_top),
+    .test_mode(test_mode),
     .core_req(core_req),
     .core_we(core_we),
     .core_addr(core_addr),

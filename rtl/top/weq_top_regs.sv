@@ -9,6 +9,7 @@ module weq_top_regs
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   input  logic              core_req,
   input  logic              core_we,
@@ -136,7 +137,17 @@ module weq_top_regs
 
   assign mu_value = (core_wdata[7:6] == 2'b10) ? 4'b1100 : core_wdata[7:4];
 
-  always_ff @(posedge clk) begin
+  // Settings are clocked only for a register write or during reset.
+  logic settings_clk;
+
+  weq_clock_gate u_settings_gate (
+    .clk(clk),
+    .enable(~rst_n | register_write),
+    .test_enable(test_mode),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       cfg_mode <= 2'd0;
       cfg_adapt <= 1'b1;
