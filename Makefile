@@ -133,13 +133,22 @@ images: route
 		done; \
 	done
 
+# Models of the kit cells that the RTL instantiates (the clock gates), for the
+# simulator, made from the kit's own models on every run
+CHECKS ?= $(BUILD)/checks
+KIT_MODELS := $(CHECKS)/kit_models.v
+.PHONY: kit-models
+kit-models:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/kit_models.py $(RTL) $(KIT_MODELS)
+
 # Four-state simulation of the top's RTL from power-up, which fails on any
 # unknown control output once the resets have ended
-CHECKS ?= $(BUILD)/checks
-xcheck:
+xcheck: kit-models
 	@mkdir -p $(CHECKS)/xcheck
 	$(PYTHON) flow/rtl_files.py $(RTL) $(rtl_folders_weq_top) > $(CHECKS)/xcheck/sources.f
 	ls $(RTL)/macros/*.sv >> $(CHECKS)/xcheck/sources.f
+	echo $(KIT_MODELS) >> $(CHECKS)/xcheck/sources.f
 	printf '%s\n' tb/weq_tb_pkg.sv tb/weq_xcheck_tb.sv >> $(CHECKS)/xcheck/sources.f
 	$(call simulate,$(CHECKS)/xcheck/sources.f,weq_xcheck_tb,$(CHECKS)/xcheck/xcheck.log)
 	@grep '^xcheck:' $(CHECKS)/xcheck/xcheck.log
@@ -151,10 +160,11 @@ xcheck:
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-access-check:
+access-check: kit-models
 	@mkdir -p $(CHECKS)/access
 	$(PYTHON) flow/rtl_files.py $(RTL) $(rtl_folders_weq_top) > $(CHECKS)/access/sources.f
 	ls $(RTL)/macros/*.sv >> $(CHECKS)/access/sources.f
+	echo $(KIT_MODELS) >> $(CHECKS)/access/sources.f
 	printf '%s\n' tb/weq_access_check.sv $(BENCH_FILES) >> $(CHECKS)/access/sources.f
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
