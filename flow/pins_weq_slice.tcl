@@ -74,7 +74,18 @@ foreach name {cs_x_cos cs_x_sin} {
     lappend strip {*}[bits $name 9]
 }
 lappend strip {*}[bits z_xi 8] {*}[bits z_xq 8]
+# Tap strobes of the XI and XQ groups west of the clock, of YI and YQ east of it
+foreach output {0 1 2 3} {
+    foreach stream {0 1} {
+        lappend strip "tap_strobe\[[expr {$output * 4 + $stream}]\]"
+    }
+}
 lappend strip z_valid cs_adapt {*}[bits cs_mode 2] win_valid core_clk core_rst_n scan_en test_mode
+foreach output {0 1 2 3} {
+    foreach stream {2 3} {
+        lappend strip "tap_strobe\[[expr {$output * 4 + $stream}]\]"
+    }
+}
 lappend strip {*}[bits z_yi 8] {*}[bits z_yq 8]
 foreach name {cs_y_cos cs_y_sin} {
     lappend strip {*}[bits $name 9]
