@@ -94,6 +94,9 @@ Record                         What it decided
                                its repeat
 ``eco.rst``                    the ECO revision in the release run: nothing fails its rules, no
                                change, and its sign-off
+``power.rst``                  release 1.0's power by group, unit and register group, a clock pin's
+                               1.9 uW, what gating the taps is worth against the power goals, and
+                               the memory power that the checks count
 =============================  ====================================================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by
