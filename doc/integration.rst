@@ -159,9 +159,38 @@ straps, the M6 supply pins of each slice.
 
 Static IR drop is held to 3% per rail from the bump sites to the cells, 2.2% in the top and 0.8% in each
 slice. Any drop that the chip adds above the bump sites, in the bumps and the package, is outside this
-budget. The IR analysis counts 1.5 mW for each of the sixteen register files and 1.0 mW for each of the two
-pilot memories. Sign-off's power check reads 293.2 mW for the testbench's workload at the typical corner,
-235.7 mW of it in the four slices (58.9 mW each). The ECO revision has the same netlist and the same power.
+budget. Sign-off's power check reads 293.2 mW for the testbench's workload at the typical corner,
+235.7 mW of it in the four slices (58.9 mW each), and the IR analysis draws the same currents. The ECO
+revision has the same netlist and the same power.
+
+Both checks count each memory at the power of its Liberty view, and add the fixed amount that the sign-off
+configuration sets for every instance, 1.5 mW per register file and 1.0 mW per pilot memory. The views are
+the kit's memory models. At 1.475 GHz they charge 8.07 mW per register file (7.94 mW at its two clock pins
+and 0.13 mW of leakage) and 4.10 mW per pilot memory (3.97 mW at its clock pin and 0.13 mW of leakage).
+So the checks count 9.57 mW per register file and 5.10 mW per pilot memory, not the 1.5 mW and 1.0 mW
+that the specification gives for them.
+
+The static drops given below still bound the specification's case. The supply grid is a network of
+resistors fed at fixed voltages, in which the drop at any node is a sum of the sink currents, each
+weighted by a transfer resistance that is never negative. Less current at any sink therefore lowers the
+drop at every node. At all 18 memories the specification's power is below what the analysis counted, and
+so is the power of each slice that the top's analysis takes.
+
+For the chip's power budget, the equalizer (four slices and the top's own cells and memories) draws:
+
+=======================================  =======  =========  =========  ==============
+Memories counted at                      Slice    Top's own  Equalizer  16 equalizers
+=======================================  =======  =========  =========  ==============
+their Liberty views                      52.9 mW  55.5 mW    267.2 mW   4.28 W
+the specification's 1.5 mW and 1.0 mW    26.7 mW  49.3 mW    155.9 mW   2.49 W
+their views and the added amounts        58.9 mW  57.5 mW    293.2 mW   4.69 W
+=======================================  =======  =========  =========  ==============
+
+The standard cells draw 20.7 mW of each slice's power and 47.3 mW of the top's own, 129.9 mW per
+equalizer. The figures are those of the power check of release 1.0 (the release run of commit 67366b9)
+at the typical corner on the workload, split as the Power of release 1.0 record in ``runs/`` gives them,
+and the last row is what sign-off counts. The kit's memory models are not characterized memories, so the
+figures that rest on them are estimates.
 
 The IR analysis assumes that the chip's package has flip-chip bumps right over the block, and it takes
 their sites as its power sources. ``scripts/bump_sites.py`` places the sites from the die size and the M9

@@ -667,8 +667,11 @@ Power and IR drop
 Static IR drop is at most 3% per rail, divided as 0.8% in a slice and 2.2% at the top, because the drops of
 the two levels add. At the 0.7 V nominal supply that is 5.6 mV and 15.4 mV. The slice grid has M1 rails and
 M5 and M6 stripes, and its supply pins are the M6 stripes. The top has M5 and M6 stripes in the spine and an
-M8 and M9 mesh over the die, which reaches the slices' M6 pins through M7 vias. IR analysis counts 1.5 mW
-per 32x46 SRAM (6 mW per slice) and 1.0 mW per 256x32 SRAM.
+M8 and M9 mesh over the die, which reaches the slices' M6 pins through M7 vias. The memories are given
+1.5 mW per 32x46 SRAM (6 mW per slice) and 1.0 mW per 256x32 SRAM. Sign-off's power and IR checks count
+more, the power of the memory's Liberty view with these figures added (9.57 mW and 5.10 mW at
+1.475 GHz), so the drops that they find bound the drops at the given power, as the Watrous-EQ integration
+notes (Power) explain.
 
 Hold at the crossings
 ---------------------
