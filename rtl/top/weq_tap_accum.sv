@@ -36,6 +36,8 @@ module weq_tap_accum
   logic [SUMS_W-1:0] sums_east_to_west;
   logic [NTAPS-1:0] steps_west_to_east;
   logic [NTAPS-1:0] steps_east_to_west;
+  logic [FIRS/2-1:0] moving_west_to_east;
+  logic [FIRS/2-1:0] moving_east_to_west;
   logic [READ_W-1:0] read_west;
   logic [READ_W-1:0] read_east;
 
@@ -52,6 +54,8 @@ module weq_tap_accum
     .far_sum_in(sums_east_to_west),
     .step_out(steps_west_to_east),
     .step_in(steps_east_to_west),
+    .moving_out(moving_west_to_east),
+    .moving_in(moving_east_to_west),
     .tap_wr_en(tap_wr_en),
     .tap_wr_index(tap_wr_index),
     .tap_wr_value(tap_wr_value),
@@ -74,6 +78,8 @@ module weq_tap_accum
     .far_sum_in(sums_west_to_east),
     .step_out(steps_east_to_west),
     .step_in(steps_west_to_east),
+    .moving_out(moving_east_to_west),
+    .moving_in(moving_west_to_east),
     .tap_wr_en(tap_wr_en),
     .tap_wr_index(tap_wr_index),
     .tap_wr_value(tap_wr_value),

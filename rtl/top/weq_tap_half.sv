@@ -3,9 +3,10 @@
 // The half sums every tap's gradients of its two slices, sends the sums of the far half's taps
 // across, and accumulates its own taps, those of input streams XI and XQ in the west (EAST = 0) and
 // YI and YQ in the east. Its tap registers hold its own taps and mirrors of the far half's taps, and a
-// mirror follows its tap by the 2-bit change that the far half sends. The tap and mirror registers of
-// each output and input stream share a clock gate, which opens in the cycles that one of them loads,
-// and a strobe register beside them tells the slices' gate of that group to open one cycle later.
+// mirror follows its tap by the 2-bit change that the far half sends. The tap registers of each output
+// and input stream share a clock gate that opens in the cycles that one of them loads, and a strobe
+// register beside them tells the slices' gate of that group to open one cycle later. The mirrors'
+// gate opens whenever the far half's accumulators of the group moved in the cycle before.
 module weq_tap_half
   import weq_pkg::*;
 #(
@@ -23,6 +24,8 @@ module weq_tap_half
   input  logic [NTAPS/2*(GRAD_W+1)-1:0] far_sum_in,
   output logic [NTAPS/2*2-1:0] step_out,
   input  logic [NTAPS/2*2-1:0] step_in,
+  output logic [FIRS/2-1:0] moving_out,
+  input  logic [FIRS/2-1:0] moving_in,
 
   input  logic tap_wr_en,
   input  logic [7:0] tap_wr_index,
@@ -104,16 +107,29 @@ module weq_tap_half
   // Load enables of the tap and mirror registers, c19
   logic [HALF_TAPS-1:0] own_load;
   logic [HALF_TAPS-1:0] mirror_load;
+  logic [HALF_TAPS-1:0] mirror_write;
+  logic [HALF_TAPS-1:0] increment_moves;
   logic [FIRS/2-1:0] own_group_load;
   logic [FIRS/2-1:0] mirror_group_load;
+  logic [FIRS/2-1:0] mirror_group_open;
   logic [FIRS/2-1:0] own_clk;
   logic [FIRS/2-1:0] mirror_clk;
   logic [FIRS-1:0] group_load;
 
   // The gates also open during reset, which is how the gated registers take their reset values.
+  // A mirror's step crosses the spine too late for a gate's enable, so its gate takes the far half's
+  // registered flag that some accumulator of the group moved in c18. A tap can only step in c19 after
+  // such a move, so the gate is open in every cycle that a mirror loads, and in some that it doesn't.
   for (genvar k = 0; k < FIRS/2; k++) begin : g_group
     assign own_group_load[k] = ~rst_n | (|own_load[k*TAPS +: TAPS]);
     assign mirror_group_load[k] = ~rst_n | (|mirror_load[k*TAPS +: TAPS]);
+    assign mirror_group_open[k] = ~rst_n | (|mirror_write[k*TAPS +: TAPS]) | moving_in[k];
+
+    always_ff @(posedge clk) begin
+      moving_out[k] <= |increment_moves[k*TAPS +: TAPS];
+    end
+
+    mirror_gate_open: assert property (@(posedge clk) (|mirror_load[k*TAPS +: TAPS]) |-> mirror_group_open[k]);
 
     weq_clock_gate u_own_gate (
       .clk(clk),
@@ -124,7 +140,7 @@ module weq_tap_half
 
     weq_clock_gate u_mirror_gate (
       .clk(clk),
-      .enable(mirror_group_load[k]),
+      .enable(mirror_group_open[k]),
       .test_enable(test_mode),
       .gated_clk(mirror_clk[k])
     );
@@ -166,6 +182,8 @@ module weq_tap_half
     always_ff @(posedge clk) begin
       increment <= {{(INCREMENT_W-SUM_W-1){merged[SUM_W]}}, merged} << step_shift;
     end
+
+    assign increment_moves[n] = |increment;
 
     // Accumulate and saturate, c18
     assign sum = {accumulator[ACC_W-1], accumulator}
@@ -220,6 +238,7 @@ module weq_tap_half
     logic [TAP_W-1:0] mirror;
 
     assign write_hit = write_en && (write_index == 8'(B));
+    assign mirror_write[n] = write_hit;
     assign mirror_load[n] = write_hit | (step_in[n*2 +: 2] != 2'b00);
 
     always_ff @(posedge mirror_clk[n / TAPS]) begin
