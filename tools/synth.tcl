@@ -50,6 +50,13 @@ set_timing_derate -late 1.10 -net_delay
 # the default price it took half of them.
 set_layout_estimate -figures {leak_price 0.6}
 
+# The tree builder balances the registers behind a clock gate against the
+# rest, but the estimate of the tree here puts them a gate and a subtree
+# later, so that the logic after the slice's tap registers was built for a
+# launch that never comes. Behind the gates the clock is therefore taken as
+# arriving with the rest.
+set_propagated_clock [get_pins -hierarchical *u_cell/GCLK]
+
 synthesize -effort medium
 
 # Results
