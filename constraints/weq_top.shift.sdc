@@ -5,12 +5,12 @@ source /opt/signoff/sdc.tcl
 # Core clock, shifting
 create_clock -name core_clk -period 5000 [get_ports core_clk]
 set_clock_uncertainty -setup 20 [get_clocks core_clk]
-set_clock_uncertainty -hold 5 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # Ring clock, shifting
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 20 [get_clocks ring_clk]
-set_clock_uncertainty -hold 5 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # Test controls
 # Shift mode holds the scan enable high, so every flop takes its scan input.
@@ -28,7 +28,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
 # Electrical
-set_max_transition 150 [current_design]
+set_max_transition 100 [current_design]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]

@@ -243,7 +243,7 @@ if {[info exists block_master]} {
 # The root buffer sits at the clock pin on the west edge, and its only loads
 # are the two buffers at the middle of the die that start the spine's tree
 # and the slices' branch. That wire of some 150 um gave 105 ps edges, over
-# the ECO revision's 100 ps, so a net whose loads lie far from their driver
+# the 100 ps slew limit, so a net whose loads lie far from their driver
 # gets a repeater halfway, which delays all of its loads alike.
 set long_nets {}
 foreach net [[block] getNets] {

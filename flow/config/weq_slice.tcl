@@ -76,13 +76,13 @@ set clock_max_slew 60
 set clock_wire_reach 100
 set leaf_clocked_macros {fakeregfile_32x46}
 
-# Repair after the clock tree. The ECO revision adds 5 ps of hold uncertainty,
-# and flat timing reads hold inside a slice up to 5 ps worse than alone, so
-# hold is repaired 10 ps beyond the constraints. The layout steps hold data
-# edges to 95 ps, inside the ECO's 100 ps limit, while the constraints keep
-# the base revision's 150 ps. A repair_design margin alone did not hold,
-# because later hold padding with weak cells slowed edges again.
-set hold_margin 10
+# Repair after the clock tree. Flat timing reads hold inside a slice up to
+# 5 ps worse than the slice alone, so hold is repaired 5 ps beyond the
+# constraints' 10 ps of uncertainty. The layout steps hold data edges to
+# 95 ps, 5 ps inside the constraints' 100 ps limit. A repair_design margin
+# alone did not hold, because later hold padding with weak cells slowed
+# edges again.
+set hold_margin 5
 set flow_max_slew 95
 
 # Setup repair changes a few cells at a time. Under the 95 ps slew limit,

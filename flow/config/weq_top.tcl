@@ -106,7 +106,7 @@ set block_clock_levels_up 1
 # Repair after the clock tree, with the slice's margins. Wires over the
 # slices get no extra repair against switching neighbours, which no limit
 # asks for and which buffered some 20,000 spine nets on the first routes.
-set hold_margin 10
+set hold_margin 5
 set flow_max_slew 95
 set setup_repair_options {-few_cells}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
