@@ -20,16 +20,11 @@ sdc = ["constraints/weq_slice.shift.sdc"]
 name = "fakeregfile_32x46"
 model = ["rtl/macros/fakeregfile_32x46.sv"]
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the test enable that clock-gate cells take in shift mode, kept in the slice's pin list so that the slice's ports match the top's scan plan; the slice has no clock gate, so nothing reads it"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
+reason = "scan flops are swapped in and stitched after the floorplan, and test_mode, which opens every clock gate for shifting, is held low in functional use"
 
 # Clock-domain crossings of the ring stop's four-phase handshake
 [[crossing]]
@@ -72,6 +67,12 @@ input_ns = [0.0, 0.360]
 [[timing.port]]
 name = "core_rst_n"
 input_ns = [0.0, 0.360]
+
+# Tap group strobes, which reach the clock gates' enables unregistered; the
+# top guarantees the minimum
+[[timing.port]]
+name = "tap_strobe*"
+input_ns = [0.020, 0.360]
 
 # Spine outputs: partial gradients and symbols
 [[timing.port]]

@@ -33,7 +33,7 @@ lib = { slow = "build/weq_slice/abstract/weq_slice_SS.lib", fast = "build/weq_sl
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
+reason = "scan flops are swapped in and stitched after the floorplan, and test_mode, which opens every clock gate for shifting, is held low in functional use"
 
 # Clock-domain crossings: reset synchronizers and the top ring stop's
 # four-phase handshake
