@@ -140,9 +140,15 @@ foreach inst $ring {
     }
     dict set domain_of $inst ring_clk
 }
+
+# Clock gates have no scan input and stay off the chains, because test_mode
+# holds them open while the chains shift.
 set total 0
+set gates 0
 foreach inst [[block] getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        incr gates
+    } elseif {[$inst findITerm SI] ne "NULL"} {
         incr total
         if {![dict exists $domain_of $inst]} {
             error "scan_stitch: [$inst getName] has no clock"
@@ -168,8 +174,8 @@ set lengths [lmap chain [lrange $chains 0 end-1] {dict get $chain length}]
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set spread [expr {double($longest - $shortest) / $longest}]
-puts [format "scan_stitch: %d flops, core chains %d to %d (spread %.1f%%), ring chain %d" \
-    $total $shortest $longest [expr {100 * $spread}] [dict get [lindex $chains end] length]]
+puts [format "scan_stitch: %d flops, core chains %d to %d (spread %.1f%%), ring chain %d, %d clock gates off the chains" \
+    $total $shortest $longest [expr {100 * $spread}] [dict get [lindex $chains end] length] $gates]
 foreach chain $chains {
     if {[dict get $chain length] > $max_chain_length} {
         error "scan_stitch: chain [dict get $chain chain] has [dict get $chain length] flops"

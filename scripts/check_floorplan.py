@@ -892,10 +892,14 @@ class Checker:
             memo[visited] = found
         return found
 
+    def is_clock_gate(self, component):
+        master = component.master
+        return not master.is_block and "CLK" in master.pins and "GCLK" in master.pins
+
     def is_flop(self, component):
         master = component.master
         return (not master.is_block and "CLK" in master.pins
-                and any(pin in master.pins for pin in ("Q", "QN")) and "GCLK" not in master.pins)
+                and any(pin in master.pins for pin in ("Q", "QN")) and not self.is_clock_gate(component))
 
     def scan_links(self, flops):
         """Each chain stage (a scan input, a scan flop or a slice's scan output) and the loads it feeds."""
@@ -1040,6 +1044,64 @@ class Checker:
         if len(counts) > 1:
             problems.append(f"the slices carry different chain counts: {sorted(counts)}")
         return blocks
+
+    def upright_source(self, net):
+        """The port or instance output behind a net through buffers and inverters, and whether
+        the inverters on the way invert it."""
+        inverted = False
+        for _ in range(256):
+            found = self.driver(net)
+            if found is None or found[0] == "PIN":
+                return found, inverted
+            inst, pin = found
+            master = self.design.components[inst].master
+            if not self.is_repeater(master):
+                return found, inverted
+            inverted ^= master.name.startswith("INV")
+            net = self.design.pin_net.get((inst, master.signal_inputs()[0]))
+        return None, inverted
+
+    def clock_gates(self):
+        """Every clock gate is clocked from a clock port and opened in shift mode by test_mode."""
+        design = self.design
+        design.read_nets()
+        gates = [component for component in self.cells if self.is_clock_gate(component)]
+        problems = []
+        memo = {}
+        clocks = {}
+        for gate in gates:
+            origin = self.source(design.pin_net.get((gate.name, "CLK")), memo, through_gates=True)
+            if origin is None or origin[0] != "PIN":
+                problems.append(f"{gate.name} ({gate.master.name}) is clocked from no clock port")
+            else:
+                clocks[origin[1]] = clocks.get(origin[1], 0) + 1
+            if "SE" not in gate.master.pins:
+                problems.append(f"{gate.name} ({gate.master.name}) has no test enable")
+                continue
+            net = design.pin_net.get((gate.name, "SE"))
+            origin, inverted = self.upright_source(net)
+            if origin == ("PIN", "test_mode") and not inverted:
+                continue
+            if net is None:
+                where = "nothing"
+            elif origin is None:
+                where = f"net {net}, which has no driver"
+            elif origin[0] == "PIN":
+                where = f"port {origin[1]}"
+            else:
+                where = f"{origin[0]} ({design.components[origin[0]].master.name}) {origin[1]}"
+            if inverted:
+                where = "the inverse of " + where
+            problems.append(f"{gate.name} takes its test enable SE from {where}, not from test_mode")
+        if problems:
+            self.report.fail_all("clock gates", problems, "clock gate faults")
+            return
+        if not gates:
+            self.report.ok("clock gates", "no clock gate")
+            return
+        by_clock = ", ".join(f"{count} on {clock}" for clock, count in sorted(clocks.items()))
+        self.report.ok("clock gates", f"{len(gates)} clock gates ({by_clock}), each with its test enable from "
+                       "test_mode")
 
     # Layers
 
@@ -1195,6 +1257,7 @@ def run(args, report):
     if level == "weq_top":
         steps.append(("channels", checker.channels))
     steps += [("chains", checker.chains),
+              ("clock gates", checker.clock_gates),
               ("routing layers", lambda: checker.routing_layers(top, supply_top, slice_top)),
               ("settings", checker.settings_targets)]
     for name, step in steps:
