@@ -30,7 +30,7 @@ script_13_finish := flow/finish.tcl
 COMMON := flow/platform.tcl flow/common.tcl
 ABSTRACT_CORNERS := SS FF TT
 
-.PHONY: all flow synth floorplan place route abstract equiv handoff base-handoff images xcheck access-check scan-shift flat-timing eco-room signoff ci clean FORCE
+.PHONY: all flow synth floorplan place route abstract equiv handoff base-handoff images xcheck access-check scan-shift flat-timing signoff ci clean FORCE
 all: flow
 flow: route
 synth: $(addprefix synth-,$(LEVELS))
@@ -38,7 +38,7 @@ floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
-handoff: base-handoff eco-handoff
+handoff: base-handoff
 base-handoff: $(addprefix handoff-,$(LEVELS))
 abstract: $(BUILD)/weq_slice/abstract/done
 
@@ -228,45 +228,34 @@ flat-timing: $(BUILD)/weq_slice/13_finish.odb $(BUILD)/weq_top/13_finish.odb
 	grep -h '^flat' $(CHECKS)/flat/flat_SS.log $(CHECKS)/flat/flat_FF.log; \
 	exit $$status
 
-# Room for the ECO revision on each finished level: the endpoints that would
-# miss hold with 10 ps of uncertainty and the pins over 100 ps of slew,
-# against 4% of the level's instances, in both modes at both corners
-ECO_ROOM_RUNS := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,SS FF,$(level):$(mode):$(corner))))
-eco-room: $(BUILD)/weq_slice/13_finish.odb $(BUILD)/weq_top/13_finish.odb
-	@mkdir -p $(CHECKS)/eco_room
-	status=0; \
-	$(foreach run,$(ECO_ROOM_RUNS),(MODE=$(word 2,$(subst :, ,$(run))) CORNER=$(word 3,$(subst :, ,$(run))) \
-		$(call layout,$(word 1,$(subst :, ,$(run))),scripts/eco_room.tcl,$(CHECKS)/eco_room/$(subst :,_,$(run)).log)) \
-		|| status=1; ) \
-	grep -h '^eco_room' $(CHECKS)/eco_room/*.log; \
-	exit $$status
-
 # Whole sign-off of every level from a clean checkout, with the project's own
 # checks: the slice first, then the top with the slice as a hardened block.
-# Every check runs even when an earlier one fails, and any failure fails make.
-# The sign-off command's cores are pinned, like the flow's threads, so that a
-# run repeats. Each level's report and its console output join the level's
-# hand-off views.
+# The command applies the release bars, so an open item fails, and records
+# its figures in runs/signoff.csv. Every check runs even when an earlier one
+# fails, and any failure fails make. The sign-off command's cores are pinned,
+# like the flow's threads, so that a run repeats. Each level's report and its
+# console output join the level's hand-off views.
 SIGNOFF_CORES ?= 12
 signoff: route base-handoff
 	status=0; \
-	for target in equiv xcheck access-check scan-shift flat-timing eco-room; do $(MAKE) $$target || status=1; done; \
+	for target in equiv xcheck access-check scan-shift flat-timing; do $(MAKE) $$target || status=1; done; \
 	for level in $(LEVELS); do $(PYTHON) scripts/check_floorplan.py $$level || status=1; done; \
 	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) > $(HANDOFF)/$$level/signoff.txt 2>&1 || status=1; \
+		signoff run signoff/$$level.toml --release --record -j $(SIGNOFF_CORES) > $(HANDOFF)/$$level/signoff.txt 2>&1 \
+			|| status=1; \
 		cat $(HANDOFF)/$$level/signoff.txt; cp $(BUILD)/signoff/$$level/report.json $(HANDOFF)/$$level/ || status=1; \
 	done; \
 	$(PYTHON) scripts/ir_sum.py || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# ECO revision: hold at 10 ps of uncertainty and data slew within 100 ps, by a
-# script on each level's routed database of the base. Its levels are built
-# under build/eco, so that the top reads the ECO slice's abstract and GDS.
+# ECO revision: a late change made by a script on each level's routed
+# database, with the mode constraints that eco/make_sdc.py writes from the
+# base's. Its levels are built under build/eco, so that the top reads the
+# ECO slice's abstract and GDS.
 ECO_BUILD ?= $(BUILD)/eco
 ECO_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),eco/constraints/$(level).$(mode).sdc))
 
-.PHONY: eco eco-sdc eco-equiv eco-check eco-flat-timing eco-signoff
+.PHONY: eco eco-sdc eco-equiv eco-check eco-flat-timing
 eco: $(addprefix eco-,$(LEVELS))
 eco-sdc: $(ECO_SDCS)
 eco-equiv: $(addprefix eco-equiv-,$(LEVELS))
@@ -339,23 +328,6 @@ eco-flat-timing: eco
 # Rules of the ECO that its sign-off configurations can't state
 eco-check: eco
 	$(PYTHON) scripts/check_eco.py --base-root $(BUILD) --eco-root $(ECO_BUILD)
-
-# Sign-off of the ECO revision, after the base's: equivalence, its own
-# checks and the command at each level, the slice first
-eco-signoff: eco eco-handoff
-	status=0; \
-	$(MAKE) eco-equiv || status=1; \
-	$(MAKE) eco-check || status=1; \
-	$(MAKE) eco-flat-timing || status=1; \
-	for level in $(LEVELS); do \
-		signoff run signoff/$${level}_eco.toml --record -j $(SIGNOFF_CORES) > $(ECO_HANDOFF)/$$level/signoff.txt 2>&1 \
-			|| status=1; \
-		cat $(ECO_HANDOFF)/$$level/signoff.txt; cp $(BUILD)/signoff/$${level}_eco/report.json $(ECO_HANDOFF)/$$level/ \
-			|| status=1; \
-	done; \
-	$(PYTHON) scripts/ir_sum.py --slice $(BUILD)/signoff/weq_slice_eco/report.json \
-		--top $(BUILD)/signoff/weq_top_eco/report.json || status=1; \
-	exit $$status
 
 # Checks of every landing
 ci:

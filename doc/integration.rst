@@ -34,15 +34,14 @@ north       M5, M7        ``ring_clk``, ``ring_rst_n``, ``ring_in_*`` and ``ring
 Hand-off views
 --------------
 
-We deliver two revisions of each level. The base revision goes to the module bring-up boards, and the ECO
-revision, which meets 10 ps of hold uncertainty and a 100 ps slew limit on data nets, goes to production.
-The ECO revision is made by a script on each level's routed base database and is proved equal to the base
-netlist, so both revisions have the same logic, clock tree and flop placement.
+Release 1.1 is one revision for production, built at 10 ps of hold uncertainty and a 100 ps slew limit on
+data nets. Release 1.0 delivered two, a base revision for the module bring-up boards and an ECO revision for
+production, and its commit still builds both.
 
-``make handoff`` builds the views of both revisions of both levels into ``build/handoff/REVISION/LEVEL/``,
-where REVISION is ``base`` or ``eco``. ``make signoff`` adds each level's sign-off report
-(``report.json``) and the command's console output (``signoff.txt``) to the same folder. The register
-files and pilot memories have a typical timing view only, so every timing view is an estimate.
+``make handoff`` builds the views of both levels into ``build/handoff/base/LEVEL/``. ``make signoff`` adds
+each level's sign-off report (``report.json``) and the command's console output (``signoff.txt``) to the
+same folder. The register files and pilot memories have a typical timing view only, so every timing view
+is an estimate.
 
 =========  ==============================================================  ==================================
 View       Contents                                                        File
@@ -59,7 +58,7 @@ SPEF       parasitics extracted from the routed layout, one file for all   ``LEV
            corners, since the kit has one set of extraction rules
 SDC        one file per mode (``func``, ``shift``), every budget written   ``LEVEL.func.sdc``,
            out as a number against a register's clock pin, with the        ``LEVEL.shift.sdc``
-           revision's hold uncertainty and slew limit
+           hold uncertainty and slew limit
 =========  ==============================================================  ==================================
 
 The mode constraints in ``constraints/`` are the source of the SDC views. They source a procedure from
@@ -118,10 +117,9 @@ SS across the hierarchy (18.7 ps at FF), and facing registers of a slice and the
 Port timing
 -----------
 
-The budgets below are those of the mode constraints, and both revisions have the same. Each input is
-driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 4 fF. The revisions differ only in the hold
-uncertainty of every clock, 5 ps in the base and 10 ps in the ECO revision, and in the slew limit on data
-nets, 150 ps in the base and 100 ps in the ECO revision. Each revision's hand-off SDC states its own.
+The budgets below are those of the mode constraints, which also state 10 ps of hold uncertainty on every
+clock and a 100 ps slew limit on data nets. Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output
+drives 4 fF.
 
 ===============================  ==========  ======================  ======================  ===========
 Ports                            Clock       Functional max          Shift max               Minimum

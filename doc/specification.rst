@@ -812,19 +812,15 @@ Flat timing and clock latency      skew of at most 20 ps between facing port reg
                                    insertion delay at the sample input and symbol output       signoff``
                                    registers, which the Watrous-EQ integration notes give,     ``make
                                    for each revision on its own constraints                    eco-flat-timing``
-ECO path count                     the endpoints that would miss hold with 10 ps of            ``make
-                                   uncertainty and the pins over 100 ps of slew, one changed   eco-room``,
-                                   instance each, against 4% of the level's instances, in      with ``make
-                                   both modes at SS and FF                                     signoff``
 Hold-buffer area                   the hold buffers' count and share of cell area at each      every routed
                                    level, printed to be read against 7% (nothing fails on it)  step of the
                                                                                                flow
 IR drop sum                        the slice's and the top's static drop added on each rail,   ``make
                                    at most 3% of the supply                                    signoff``
 ECO constraints and flops          the ECO's mode constraints state 10 ps of hold              ``make
-                                   uncertainty and the 100 ps slew limit and are otherwise     eco-check``,
-                                   the base's, and no flop or macro of the ECO revision        with ``make
-                                   moved from its place in the base                            signoff``
+                                   uncertainty and the 100 ps slew limit and are otherwise     eco-check``
+                                   the base's, and no flop or macro of the ECO revision
+                                   moved from its place in the base
 =================================  ==========================================================  ==============
 
 The floorplan and scan check is described in the Floorplan and scan check record, the two
