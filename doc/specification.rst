@@ -630,16 +630,15 @@ have 4 ns.
 The loop takes 20 cycles of the 24 allowed. The accumulate stage is the only recurrence, with a 27-bit add
 and saturation in one stage of about 510 ps.
 
-Room for the ECO. The ECO revision raises the hold uncertainty from 5 to 10 ps and lowers the slew limit
-from 150 to 100 ps, and it may add, resize or move at most 4% of a level's instances. The base therefore
-keeps the ECO's rules from the start. It is repaired for hold with at least 5 ps of margin beyond its own
-uncertainty, in shift mode as well as in functional mode, and for slew to a target below 100 ps. The scan
-paths need the margin as much as any, because a chain links neighbouring flops with short wires. Before the
-base is frozen, the paths of the routed base that would still fail the ECO's hold uncertainty or slew limit
-are counted, with the instances that their repair would touch, against 4% of the level's instances. In
-release 1.0 no endpoint and no pin fails them at either level, against room for 2,427 changes in the slice
-and 4,572 at the top, so the ECO changes nothing (ECO record). The extra hold margin is paid in hold
-buffers, which stay at 2.74% of cell area in the slice and 0.63% at the top.
+Hold and slew margins. Release 1.0 had a base revision at 5 ps of hold uncertainty and a 150 ps slew limit,
+and an ECO revision at 10 ps and 100 ps that could add, resize or move at most 4% of a level's instances.
+Its base was therefore repaired for hold 10 ps beyond its own uncertainty and for slew to 95 ps, and no
+endpoint or pin was left for the ECO to mend (ECO record). Release 1.1 is built at the production rules
+from the start: its mode constraints state 10 ps and 100 ps. The flow repairs hold 5 ps beyond them, in
+shift mode as well as in functional mode, because flat timing reads hold inside a slice up to 5 ps worse
+than the slice alone, and it holds data slews to 95 ps. The scan paths need the margin as much as any,
+because a chain links neighbouring flops with short wires. The hold padding is the same as in release 1.0,
+where the hold buffers took 2.74% of cell area in the slice and 0.63% at the top.
 
 Edge registers and the chip's clock. The sample and symbol budgets count from the mean clock arrival at the
 block's registers, which is how the mode constraints state every port budget and how sign-off times them, with
