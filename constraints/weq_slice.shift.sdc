@@ -47,20 +47,21 @@ set_input_delay {*}$outside -min 0 $core_inputs
 
 # Tap group strobes
 # Each strobe leaves a register beside the spine's tap registers and runs
-# through wire and buffers to two slices, north and south, as the taps do:
-# 86 ps of clock to output at SS, up to 250 ps to the pin and 20 ps of skew
-# budget give 360 ps. In the slice the strobe drives a clock gate's enable
-# with no register between, and the gating check is made at the gate's own
-# clock pin, which leads the tap registers by the gate and its leaf buffer,
-# about 80 ps at SS. With 20 ps of uncertainty and about 55 ps of enable
-# setup, the slice keeps about 160 ps to reach the gate from the pin.
+# through wire and buffers to two slices, north and south: 86 ps of clock to
+# output at SS, up to 230 ps to the pin and 20 ps of skew budget give 340 ps.
+# In the slice the strobe drives a clock gate's enable with no register
+# between, and the gating check is made at the gate's own clock pin. In the
+# first gated slice layout (commit 48e18e9) that pin led the mean register
+# arrival by 65 to 79 ps at SS, and the sized gates (ICGx8DC) needed 86 to
+# 94 ps of enable setup, so after 20 ps of uncertainty the slice keeps at
+# least 145 ps to reach the gate from the pin.
 # The minimum is a promise of the top: it delivers each strobe at least
 # 20 ps after the mean clock arrival at FF and pads its own side where its
 # clock to output of about 30 ps, less the skew budget, falls short. The
-# slice has no room for padding, and with the gate's clock pin leading
-# its registers, the enable then meets hold without any.
+# slice has no room for padding. In the same layout the enables met hold at
+# FF by 62 ps or more with this minimum and no padding in the slice.
 set strobe_inputs [get_ports tap_strobe*]
-set_input_delay {*}$outside -max 360 $strobe_inputs
+set_input_delay {*}$outside -max 340 $strobe_inputs
 set_input_delay {*}$outside -min 20 $strobe_inputs
 
 # Spine interface outputs

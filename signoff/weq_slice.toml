@@ -72,7 +72,7 @@ input_ns = [0.0, 0.360]
 # top guarantees the minimum
 [[timing.port]]
 name = "tap_strobe*"
-input_ns = [0.020, 0.360]
+input_ns = [0.020, 0.340]
 
 # Spine outputs: partial gradients and symbols
 [[timing.port]]
