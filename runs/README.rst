@@ -97,6 +97,8 @@ Record                         What it decided
 ``power.rst``                  release 1.0's power by group, unit and register group, a clock pin's
                                1.9 uW, what gating the taps is worth against the power goals, and
                                the memory power that the checks count
+``strobe_budget.rst``          the slice's strobe input budget, 340 ps at most and 20 ps at least,
+                               from the strobe paths of the first gated slice layout
 =============================  ====================================================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by
