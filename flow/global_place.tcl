@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 open_step 5_scan_swap
+set_max_transition $placement_max_slew [current_design]
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

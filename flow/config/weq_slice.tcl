@@ -4,6 +4,11 @@
 set top_module weq_slice
 set macros {fakeregfile_32x46}
 set black_boxes {}
+# Synthesis buffers to release 1.0's 150 ps transition limit, as placement
+# does. Its wires are guesses by fanout, and at the constraints' 100 ps it
+# built the slice of some 1,900 more cells for edges that placement sets
+# anew.
+set synthesis_max_slew 150
 
 # Floorplan. The outline is a 2:1 rectangle of whole rows and sites at the
 # partition utilization of 66%: the routed slice at RTL freeze held 8,393 um2
@@ -62,6 +67,12 @@ set scan_inverter INVx2_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
 set unbuffered_ports {core_clk ring_clk scan_en test_mode}
 set place_density 0.68
+# Timing-driven global placement repairs slews on wires that its first
+# spreading still draws long. At the 100 ps limit of the constraints that
+# repair grew the slice's cells by a fifth in buffers that later steps took
+# out again, so it works to the 150 ps of release 1.0, and the steps from
+# the clock tree on hold every edge to the flow's own limit below.
+set placement_max_slew 150
 set setup_margin 0
 set report_paths 20
 

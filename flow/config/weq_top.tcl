@@ -4,6 +4,11 @@
 set top_module weq_top
 set macros {fakeram7_256x32 weq_slice}
 set black_boxes {weq_slice}
+# Synthesis buffers to release 1.0's 150 ps transition limit, as placement
+# does. Its wires are guesses by fanout, and at the constraints' 100 ps it
+# built the slice of some 1,900 more cells for edges that placement sets
+# anew.
+set synthesis_max_slew 150
 
 # Floorplan. The die follows from the slice outline: two rows of slices
 # around the spine, with channels between them and at the die edges.
@@ -85,6 +90,12 @@ set scan_inverter INVx2_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
 set unbuffered_ports {core_clk ring_clk scan_en test_mode}
 set place_density 0.62
+# Timing-driven global placement repairs slews on wires that its first
+# spreading still draws long. At the 100 ps limit of the constraints that
+# repair grew the slice's cells by a fifth in buffers that later steps took
+# out again, so it works to the 150 ps of release 1.0, and the steps from
+# the clock tree on hold every edge to the flow's own limit below.
+set placement_max_slew 150
 set setup_margin 0
 set report_paths 20
 
