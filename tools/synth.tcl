@@ -40,6 +40,7 @@ foreach box $black_boxes {
 }
 read_rtl -top $top_module {*}$box_options {*}$files
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+set_max_transition $synthesis_max_slew [current_design]
 
 # Synthesis aims 5% beyond the layout's late derate, for the time that
 # placement loses on wires that the estimate does not see.
