@@ -206,6 +206,15 @@ taps every blind error would be zero and nothing would adapt.
 A ring tap write sets A = tap << 19 and both halves' tap registers in the same cycle. It wins over that tap's
 update in the same cycle, whose gradient is dropped.
 
+A tap register loads only when its value can change. A tap steps in c19 when its rounded and clamped
+accumulator differs from its tap register, and since a change is -1, 0 or +1 the two low bits of the
+difference show it. The tap registers of one output and input stream (a group of ``TAPS`` taps, 72 flops
+at ``TAPS`` = 9) share a clock gate, which is open in a cycle in which any tap of the group steps, a ring
+write reaches one of its taps, or the core is in reset. Every other cycle leaves the group's taps as they
+are, which is what they would load. The mirrors and the slices' tap registers are gated by the same
+groups, as the Clock gating section describes. On release 1.0's workload the busiest tap changed in
+0.085% of the cycles (Power of release 1.0 record).
+
 Adaptation loop
 ---------------
 
@@ -223,9 +232,10 @@ Cycles  Level      Step                                                         
 14-15   slice      gradient products and rounding                                       pg at c15
 16      top        half-sum beside each slice pair                                      c16
 17      top        crossing of the far half-sum, merge, step shift by 7 - MU            c17
-18      top        accumulate and saturate, the only recurrence                         A at c18
-19      top        tap register in each half (load or mirror step)                      c19
-20      slice      slice tap register                                                   c20
+18      top        accumulate and saturate, the only recurrence, and the moving flags   A at c18
+19      top        tap register in each half (load or mirror step), group enables and   c19
+                   tap strobes
+20      slice      slice tap registers of every group whose strobe is set               c20
 ======  =========  ===================================================================  ==========
 
 The loop takes 20 of the 24 cycles that the polarization tracking and the LMS stability allow. The four
@@ -233,6 +243,13 @@ cycles in reserve are not used, and any later use of them needs a timing report.
 shift have their own stage, so that the accumulate stage holds only the 27-bit add and saturation in its
 recurrence. The slice's phase and mode register holds the values for window slot c in cycle c + 4, where
 they meet y.
+
+The tap and mirror registers are clock gated by group (Clock gating). In c19 each half forms the load
+enable of every group from the same accumulator and tap values that give the step. The enable opens the
+group's gate in the same cycle and is registered at the end of c19 as the group's tap strobe, which opens
+the gate of that group in the slices in c20. The slices' tap registers therefore load in the same cycle as
+without gating, and the loop stays at 20 cycles. The moving flags that open the mirrors' gates are
+registered at the end of c18 from the increments, outside the accumulate recurrence, which is unchanged.
 
 Carrier recovery
 ----------------
@@ -622,10 +639,11 @@ Stage in one level:
 
 so a stage has about 510 ps for logic and wire. Across the hierarchy, 20 ps of skew between facing register
 groups and about 20 ps more of clock derate on the longer unshared clock path leave
-(624 - 40) / 1.05 - 82 = 474 ps, about 470 ps. Every slice port is registered inside the slice and every spine
-crossing goes register to register, so no stage is split between levels. The sample bus has 270 ps of input
-delay and the symbol bus 340 ps of output delay, so each has one register at its edge, and the ring ports
-have 4 ns.
+(624 - 40) / 1.05 - 82 = 474 ps, about 470 ps. Every slice port but the tap strobes is registered inside the
+slice and every other spine crossing goes register to register, so no data stage is split between levels.
+The strobes drive clock gate enables and have a budget of their own (Clock gating). The sample bus has
+270 ps of input delay and the symbol bus 340 ps of output delay, so each has one register at its edge, and
+the ring ports have 4 ns.
 
 The loop takes 20 cycles of the 24 allowed. The accumulate stage is the only recurrence, with a 27-bit add
 and saturation in one stage of about 510 ps.
@@ -688,6 +706,90 @@ These areas are the plan's. In the trial placement the slice has about 7,500 um^
 7% is about 520 um^2, or 2,100 um^2 over the four slices. The top has about 13,900 um^2 and about 970 um^2
 for hold buffers. The padding still goes into the slices, which together have about twice the top's room.
 
+Clock gating
+------------
+
+A flop's clock pin draws about 1.9 uW at 1.475 GHz whether its data changes or not, and in release 1.0
+every tap register held its value in at least 99.9% of the workload's cycles (Power of release 1.0
+record). Release 1.1 therefore clocks the tap registers of both levels and the setting registers through
+clock gates. Every gate is the kit's integrated clock gate behind the wrapper ``weq_clock_gate``
+(ICGx1_ASAP7_75t_L in the RTL, which the layout may size up), and it sits beside its register group so
+that the clock tree balances the registers behind it with the rest. An enable that is 1 during cycle c
+clocks the gate's registers at the edge that ends c. The test enable of every gate is ``test_mode``.
+
+=====  =========================================  =====  ======  ==========================================
+Level  Registers behind one gate                  Gates  Flops   Enable
+                                                         each
+=====  =========================================  =====  ======  ==========================================
+slice  tap registers of group g = 4i + j (output  16     72      ``tap_strobe[g]`` from the pin, with no
+       i, input stream j), taps 9g to 9g + 8                     logic between
+slice  R2_CMA, R_MMA and ERR_SHIFT                1      48      core reset, or a write that the slice's
+                                                                 core side accepts
+top    own tap registers of one group, 8 groups   16     72      core reset, a step of any tap of the
+       per half                                                  group, or a ring write to one of them
+top    mirrors of one group, 8 groups per half    16     72      core reset, the far half's moving flag of
+                                                                 the group, or a ring write to one of its
+                                                                 mirrors
+top    CTRL, PILOT and CRGAIN fields              1      24      core reset, or a register write to any
+       (``cfg_*``)                                               address but the pilot memories
+=====  =========================================  =====  ======  ==========================================
+
+That is 17 gates and 1,200 flops behind them in a slice, and 33 gates and 2,328 flops at the top. The
+other flops are clocked as before. A gated register takes its reset only while its gate is open, so every
+enable at the top and in the settings includes the core reset. The slice's tap registers have no reset of
+their own. They take the reset spikes from ``tap_h`` because the top holds every strobe open during a core
+reset.
+
+Tap strobes. Each half has 16 strobe registers, one per group, eight for its own groups and eight for the
+groups that it mirrors. At the end of c19 each takes the exact load condition of its group. For an own
+group that is the enable of the group's gate. For a mirrored group it is a non-zero step arriving from the
+far half on any of the group's taps, a ring write to one of them, or core reset. The strobe registers reset
+to 1. The two halves therefore hold the same 16 strobes, which an RTL assertion (``strobes_agree``) checks,
+and each half drives two slices, the west half slices 0 and 2 and the east half slices 1 and 3. In c20 the
+strobe is the enable of the slice's gate of that group. The top changes a group's taps on ``tap_h`` only
+at an edge that also sets the group's strobe, so a slice's tap registers never miss a change and take
+each new value in the same cycle as without gating. The slice has no enable logic.
+
+Mirror gates. A mirror's step comes from the far half's accumulator across the spine in c19. In the first
+gated layout of the top that step reached the mirror gates' enables up to about 90 ps late under the
+gating check, because a gate's clock pin sits about 100 to 120 ps ahead of its registers in the tree. The
+mirror gates therefore open on a flag that the far half registers at the end of c18 for each of its groups
+(``moving_out``, 8 per half), set when some increment register of the group was non-zero in c18. A tap
+can only step in c19 after its accumulator moved in c18, and any other change of a mirror comes with a
+ring write or a reset, which open the gate as well. The mirror gate is therefore open in every cycle in
+which a mirror loads, which an RTL assertion (``mirror_gate_open``) checks, and also in cycles in which the
+group's gradients were non-zero but no tap stepped. For example, on a link in continuous traffic whose
+gradients are rarely zero, the mirror gates stay open most of the time and save little. What the mirrors
+save depends on the traffic. The gates of the tap registers that a half accumulates itself, and the
+strobes to the slices, open only for a load.
+
+Strobe timing. At the top, the own gates' enables and the strobes are formed in c19 from the accumulator
+registers through the rounding, the clamp, the step compare and an OR over the group, and the enables must
+meet the gating check at the gate's clock pin, which lies ahead of the registers in the tree. In the slice
+the strobe is the one input that is not registered at the pin, and the gating check is made at the slice
+gate's clock pin, which leads the mean clock arrival at the slice's registers. Its input budget counts from
+that mean arrival, like every port budget, and is the same in both modes.
+
+=========  ======  ======================================================================================
+Budget     Value   Derivation
+=========  ======  ======================================================================================
+maximum    340 ps  86 ps from clock to output of the top's strobe register at SS, up to 230 ps of wire and
+                   buffers to the pins of the north and south slices, and 20 ps of skew budget
+minimum    20 ps   kept by the top, which pads its own side where its clock to output of about 30 ps at
+                   FF, less the skew budget, falls short, because the slice has no room for padding
+=========  ======  ======================================================================================
+
+The 340 ps leave the slice 677.9 - 340 - 20 = 318 ps after the setup uncertainty. In the first gated slice
+layout the gate's clock pin led the mean arrival by up to 79 ps at SS and the gates, which the flow had
+sized to ICGx8DC, needed up to 94 ps of enable setup, which leaves at least 145 ps from the pin to the
+gate. The strobe pins sit in the slice's central strip, those of the XI and XQ groups west of the clock
+pin and those of the YI and YQ groups east of it. The Strobe budget record gives the paths.
+
+Synthesis times the registers behind a gate as clocked together with the rest, because the tree builder
+balances them against the rest. Its own estimate of the tree put them a gate and a subtree later, so the
+logic after the slice's tap registers was built for a launch that never comes. The first gated slice
+routed at 68.0% utilization that way, and at 66.5% with the setting (commit 48e18e9).
+
 Memories
 --------
 
@@ -727,10 +829,19 @@ took the top from 13,921 to 15,135 flops, so it gained a sixteenth core chain. T
 of room below 1,000 flops and the slice's about 25%, and beyond that a level needs another chain and another
 top pin pair.
 
-``scan_en`` reaches every SE pin through a buffer tree that the electrical repair builds. Clock gates take
-``test_mode`` on their test enable, which keeps every clock running in shift mode. The present RTL has no
-clock gates, and ``test_mode`` has no load yet. Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both
-clocks at 5 ns (200 MHz) from their pins. A full load of the longest chain takes 940 shifts, about 4.7 us.
+The clock gates of release 1.1 add 48 flops at the top (16 strobe registers and 8 moving flags per half)
+and none in the slice, so the top's 16 chains can still stay below 1,000 flops.
+
+``scan_en`` reaches every SE pin through a buffer tree that the electrical repair builds. Shift mode holds
+``scan_en`` and ``test_mode`` at 1 and runs both clocks at 5 ns (200 MHz) from their pins. A full load of the
+longest chain takes 940 shifts, about 4.7 us.
+
+Every clock gate takes ``test_mode`` on its test enable, so in shift mode every gate is open and every flop
+shifts, whatever the strobes and write enables hold. The gates are not flops and stay off the chains. In
+functional mode the constraints hold ``test_mode`` at 0 and the gates follow their enables. The floorplan
+and scan check fails a gate whose test enable is not driven by ``test_mode`` without inversion. The scan
+shift simulation must follow each flop's clock through the gates to the clock pin, shift every chain of
+both gated levels, and fail on a netlist in which one gate's test enable is tied low.
 
 Verification
 ------------
@@ -834,7 +945,9 @@ whole sign-off runs, which found the handshake and mirror assertions armed befor
 gate-level runs from random starts. A later change to ``rtl/`` needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit message. Two changes came after the freeze, both
 from this section's Open points: the exchange detector and the wider carrier loop gain range. Release 1.0
-(the release run of commit 67366b9) holds the RTL as it stands, and the ECO revision changes no RTL.
+(the release run of commit 67366b9) holds the RTL as it stood then, and its ECO revision changes no RTL.
+Release 1.1 adds the clock gates of the Clock gating section, from its power plan and that plan's review
+(Design review, Review of release 1.1).
 
 Open points
 -----------
