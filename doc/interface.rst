@@ -49,8 +49,9 @@ implementation, so a testbench measures it once and holds every symbol to it.
 Slice ports
 -----------
 
-Every slice input and output is registered inside the slice, at the pin. "Slot c" is the window slot that is
-in the slice's window register in cycle c. Both resets are synchronous, registered at the top.
+Every slice input and output is registered inside the slice, at the pin, except ``tap_strobe``, which drives
+the enables of the tap registers' clock gates directly. "Slot c" is the window slot that is in the slice's
+window register in cycle c. Both resets are synchronous, registered at the top.
 
 ==================  =====  ===============  =========  =============================================================
 Port                Dir    Width            Clock      Use
@@ -63,6 +64,10 @@ win_valid           in     1                core_clk   slot c valid, during cycl
 win_xi, win_xq,     in     TAPS*6 each      core_clk   window of slot c during cycle c - 1, tap t at [t*6 +: 6]
 win_yi, win_yq
 tap_h               in     16*TAPS*8        core_clk   taps, tap b = (i*4 + j)*TAPS + t at [b*8 +: 8]
+tap_strobe          in     16               core_clk   group strobes, bit g = i*4 + j for the taps of output i and
+                                                       input stream j (b = g*TAPS to g*TAPS + TAPS - 1). At 1
+                                                       during cycle c the group's tap registers take tap_h at
+                                                       the end of c, at 0 they hold. Not registered at the pin.
 cs_x_cos, cs_x_sin  in     9 each           core_clk   X cosine and sine for the slice's symbol of slot c, during
                                                        cycle c + 3
 cs_y_cos, cs_y_sin  in     9 each           core_clk   Y cosine and sine, likewise
@@ -78,10 +83,18 @@ ring_in_data        in     48               ring_clk
 ring_out_valid      out    1                ring_clk   ring frame out
 ring_out_data       out    48               ring_clk
 scan_en             in     1                           scan shift enable
-test_mode           in     1                           test mode
+test_mode           in     1                           test mode, opens every clock gate
 scan_in             in     9                           8 core chains and 1 ring chain
 scan_out            out    9
 ==================  =====  ===============  =========  =============================================================
+
+``tap_strobe`` has an input delay of at most 340 ps and at least 20 ps after the mean clock arrival at the
+slice's registers, in both modes. The top keeps the minimum with padding on its own side, and the
+Watrous-EQ specification (Clock gating) derives both figures. The top changes a group's taps on ``tap_h``
+only at a clock edge that also sets that group's strobe, so a tap register that holds never misses a new
+value. The slice's tap registers have no reset. The top sets every strobe to 1 at each clock edge of its
+core reset, so the strobes stay at 1 through the reset and the first cycle after it, and the tap registers
+take the reset taps. With ``test_mode`` at 1 every gate is open whatever the strobes hold.
 
 ========  ========  ================  ========
 Instance  Slice k   Place             Ring hop
