@@ -266,3 +266,109 @@ figures, the carrier loop at every setting of the Loop gains table with no slips
 degrees RMS at periods 8, 16, 32 and 64, and 6.6 and 6.8 at periods 31 and 63), the decision rule's widths
 and hysteresis, the detector's timing, the stage budgets (512 and 474 ps), the timing of the added logic and
 the scan chain figures.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 recovers standard-cell power by clock gating (specification, Clock gating). Its plan had the
+same review, by a reviewer who had no part in it, across the workload, the limits and mode changes, and
+the budgets. The plan carried the fixes of cases 24 to 28. Where a run that covers a case has not been
+made yet, the last column says which run will show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 24
+     - A strobe sent beside the taps and registered at the slice's pin like every other port opens the
+       gate one cycle after the tap register should load. At MU = -4 a main tap can move on consecutive
+       cycles, so a +1 followed by a -1 is missed and the loop grows to 21 cycles, which changes the
+       symbols of the acquisition run. At the top the step is known only in c19, and a registered enable
+       would need it in c18, the only recurrence.
+     - high
+     - Each half registers the group strobes at the end of c19 beside its tap registers, and in c20 a
+       strobe drives the enable of its group's gate in the slice directly. It is the one slice input
+       that is not registered at the pin, with an input budget of its own, 340 ps at most and 20 ps at
+       least after the mean clock arrival. At the top the gates of the taps that a half accumulates take
+       the c19 step unregistered, under the gating check. c18 is unchanged.
+     - The locked acquisition and workload runs, bit-exact. They pass on the gated RTL of commits
+       758300a and 3a0abb8 and are still to run on the gated netlists. The sign-off command's gating
+       checks on the strobe paths at SS and FF: in the first gated slice layout, built before the strobes
+       had a budget, they missed setup by up to 3.1 ps at 340 ps on paths that the flow had not repaired,
+       and met hold at FF by 61.7 ps or more (Strobe budget record). A slice layout built with the budget
+       and the top's side of the crossing are still to be timed. The c18 slack in the top's SS report
+       will come from the gated top's sign-off.
+   * - 25
+     - An enable taken from the step alone misses the loads that are not steps. A ring write of a main
+       tap from 64 to 120 with the pipeline idle gives a step of 0, so the slices keep multiplying by 64.
+       A gated register resets only while its gate is open, and the slice's tap registers have no reset,
+       so they would stay unknown after power-up until their group's first step.
+     - medium
+     - Every tap and mirror gate and every strobe is open for a step in the group, for a ring write to
+       any of its taps, and during core reset, and the strobe registers reset to 1.
+     - Bench runs ``fullscale_tap`` and ``core_reset``, bit-exact, which pass on the gated RTL and fail
+       on the probes below that leave ring writes out of the strobes or keep the slices' gates shut
+       during reset. The four-state reset check (``make xcheck``) passes on the gated RTL, but it does not
+       cover this case. It also passes with the slices' gates shut during reset, because the FIR's
+       saturation, written as an if and else, takes the last branch on an unknown sum and gives a known
+       0x7f.
+   * - 26
+     - The scan shift simulation traced a flop's clock through buffers and inverters only, so every chain
+       with a gated flop would fail with "flops clocked from None", although ``test_mode`` opens every
+       gate.
+     - medium
+     - The scan shift simulation follows the clock through the gates (specification, Scan).
+     - Every chain of both gated levels must shift in the scan shift simulation, and a run with one
+       gate's test enable tied low must fail. Neither has been run on a gated level yet. The floorplan
+       and scan check already fails a gate whose test enable is not ``test_mode`` without inversion. It
+       was seen to fail on the release 1.0 slice's placed layout with two gates added and one gate's test
+       enable tied low, taken through an inverter or left open (commit 98cb806).
+   * - 27
+     - The slice has about 21 um2 of room in its outline. One gate and one enable flop per tap (144 of
+       each) add 90 um2 (66.7%), padding the 1,152 tap crossings adds about 67 um2, and the pin bands
+       have no free places.
+     - medium
+     - One gate per output and input stream (16 per slice, about 4 um2), the strobe pins in the central
+       strip, and the padding of the strobe crossing on the top's side.
+     - The floorplan check on the gated slice (66%, and the die within 12,720 um2), flat hold at FF, and
+       the top's core chain count, all still to come on a layout built with the strobe budget. The first
+       gated slice routed at 68.0% utilization, and at 66.5% once synthesis timed the gated registers
+       with the rest (commit 48e18e9), both above 66%, so the area is not yet shown to fit.
+   * - 28
+     - Enable logic inside the slice would give mutants that the slice's proof cannot set aside, since
+       strobe and taps are free inputs there, and that the locked bench cannot catch, since the top never
+       moves a tap without its strobe.
+     - medium
+     - No enable logic in the slice. The strobe drives the gate's enable directly, and the enable logic
+       is at the top. The slice's RTL has nothing between ``tap_strobe`` and the gates' enables.
+     - The slice and top mutant checks on the first gated RTL, which are still to be run. A mutant that
+       survives gets a better test in a bench of its own outside the locked one.
+
+Each probe below is a copy of the RTL of commit cd09dfc with one change, run by the simulator with one
+thread in the locked bench's run or in the four-state reset check. The unchanged RTL passes the
+acquisition run and the four-state reset check.
+
+==============================================  ================  ==============================================
+Change                                          Run               Result
+==============================================  ================  ==============================================
+mirror strobes taken from the mirror gates'     acquisition       symbols and read-back pass bit-exact, and
+enables, which open more often                                    ``strobes_agree`` fails, so only the
+                                                                  assertion shows a strobe that is not exact
+strobes without ring writes (step and reset     fullscale_tap     fails: 33 bench errors from the first symbol
+only), gates unchanged                                            of the case, which follows its tap writes
+slices' tap gates shut while the slice's core   core_reset,       both fail: the symbols read 0x7f after
+reset is asserted                               fullscale_tap     power-up
+the same                                        four-state reset  passes, so it does not see unknown slice
+                                                check             taps
+==============================================  ================  ==============================================
+
+The reviewer of the release 1.1 plan found these sound: gating can only lower the slice's IR drop
+(0.647% and 0.702% of its 0.8% in release 1.0), the SLVT and hold-buffer shares have room, invalid slots
+give zero gradients so that gaps keep the gates shut, a ring reset alone touches no core register, and the
+functional constraints hold ``test_mode`` at 0. The locked limits had no power goal when the plan was read,
+and the goals now stand in them.
