@@ -272,8 +272,10 @@ Review of release 1.1
 
 Release 1.1 recovers standard-cell power by clock gating (specification, Clock gating). Its plan had the
 same review, by a reviewer who had no part in it, across the workload, the limits and mode changes, and
-the budgets. The plan carried the fixes of cases 24 to 28. Where a run that covers a case has not been
-made yet, the last column says which run will show it.
+the budgets. The plan carried the fixes of cases 24 to 28. Case 29 is a change to that plan, made after
+the first gated layout of the top. It has not been reviewed by anyone who had no part in it, although a
+change to the architecture needs that review, so its row gives only the design's own failing case and
+checks. Where a run that covers a case has not been made yet, the last column says which run will show it.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +297,8 @@ made yet, the last column says which run will show it.
        strobe drives the enable of its group's gate in the slice directly. It is the one slice input
        that is not registered at the pin, with an input budget of its own, 340 ps at most and 20 ps at
        least after the mean clock arrival. At the top the gates of the taps that a half accumulates take
-       the c19 step unregistered, under the gating check. c18 is unchanged.
+       the c19 step unregistered, under the gating check. c18 is unchanged. The mirrors' gates could not
+       take the step in time (case 29).
      - The locked acquisition and workload runs, bit-exact. They pass on the gated RTL of commits
        758300a and 3a0abb8 and are still to run on the gated netlists. The sign-off command's gating
        checks on the strobe paths at SS and FF: in the first gated slice layout, built before the strobes
@@ -348,6 +351,26 @@ made yet, the last column says which run will show it.
        is at the top. The slice's RTL has nothing between ``tap_strobe`` and the gates' enables.
      - The slice and top mutant checks on the first gated RTL, which are still to be run. A mutant that
        survives gets a better test in a bench of its own outside the locked one.
+   * - 29
+     - In the first gated layout of the top each mirror gate took the far half's c19 step on its enable.
+       The step crosses the spine and reached the enable up to about 90 ps late under the gating check,
+       because a gate's clock pin sits about 100 to 120 ps ahead of its registers in the tree. A late
+       enable opens the gate a cycle late, so a mirror misses its step and the two slices that its half
+       drives filter with a wrong tap. Left ungated, as the plan allowed, the 16 mirror groups would cost about 3 mW
+       (0.19 mW each), and the top would miss its power goal (Power of release 1.0 record).
+     - high
+     - Each half sends the far half a registered flag per group (``moving_out``, 8 per half), set when
+       some increment register of the group was non-zero in c18. A tap can only step in c19 after its
+       accumulator moved in c18, so the mirror gate, opened by that flag, a ring write to a mirror of the
+       group or core reset, is open in every cycle in which a mirror loads and in some in which none
+       does. It opens whenever the group's gradients were non-zero, so with continuous traffic and
+       non-zero gradients it stays open most of the time, and what the mirrors save depends on the
+       traffic. The strobes to the slices stay exact, and c18 is unchanged (specification, Clock gating).
+     - The ``mirror_gate_open`` assertion in every bench run, beside ``mirror_equals_tap`` and
+       ``strobes_agree``. With the flag tied low the acquisition run fails both mirror assertions (probes
+       below). The locked runs pass bit-exact on the RTL of commit 3a0abb8 and are still to run on the
+       gated netlists. The sign-off command's gating checks on the mirror gates at SS and FF will come
+       from a gated top layout with the flag.
 
 Each probe below is a copy of the RTL of commit cd09dfc with one change, run by the simulator with one
 thread in the locked bench's run or in the four-state reset check. The unchanged RTL passes the
@@ -356,6 +379,8 @@ acquisition run and the four-state reset check.
 ==============================================  ================  ==============================================
 Change                                          Run               Result
 ==============================================  ================  ==============================================
+moving flag at the mirror gates tied low        acquisition       fails: ``mirror_gate_open``,
+                                                                  ``mirror_equals_tap`` and 22 bench errors
 mirror strobes taken from the mirror gates'     acquisition       symbols and read-back pass bit-exact, and
 enables, which open more often                                    ``strobes_agree`` fails, so only the
                                                                   assertion shows a strobe that is not exact
