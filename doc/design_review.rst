@@ -301,11 +301,11 @@ checks. Where a run that covers a case has not been made yet, the last column sa
        take the step in time (case 29).
      - The locked acquisition and workload runs, bit-exact. They pass on the gated RTL of commits
        758300a and 3a0abb8 and are still to run on the gated netlists. The sign-off command's gating
-       checks on the strobe paths at SS and FF: in the first gated slice layout, built before the strobes
-       had a budget, they missed setup by up to 3.1 ps at 340 ps on paths that the flow had not repaired,
-       and met hold at FF by 61.7 ps or more (Strobe budget record). A slice layout built with the budget
-       and the top's side of the crossing are still to be timed. The c18 slack in the top's SS report
-       will come from the gated top's sign-off.
+       checks on the strobe paths at SS and FF, which on the first gated slice layout, built before the
+       strobes had a budget, missed setup by up to 3.1 ps at 340 ps on paths that the flow had not
+       repaired and met hold at FF by 61.7 ps or more (Strobe budget record). A slice layout built with
+       the budget and the top's side of the crossing are still to be timed. The c18 slack in the top's SS
+       report will come from the gated top's sign-off.
    * - 25
      - An enable taken from the step alone misses the loads that are not steps. A ring write of a main
        tap from 64 to 120 with the pipeline idle gives a step of 0, so the slices keep multiplying by 64.
@@ -356,8 +356,8 @@ checks. Where a run that covers a case has not been made yet, the last column sa
        The step crosses the spine and reached the enable up to about 90 ps late under the gating check,
        because a gate's clock pin sits about 100 to 120 ps ahead of its registers in the tree. A late
        enable opens the gate a cycle late, so a mirror misses its step and the two slices that its half
-       drives filter with a wrong tap. Left ungated, as the plan allowed, the 16 mirror groups would cost about 3 mW
-       (0.19 mW each), and the top would miss its power goal (Power of release 1.0 record).
+       drives filter with a wrong tap. Left ungated, as the plan allowed, the 16 mirror groups would cost
+       about 3 mW (0.19 mW each), and the top would miss its power goal (Power of release 1.0 record).
      - high
      - Each half sends the far half a registered flag per group (``moving_out``, 8 per half), set when
        some increment register of the group was non-zero in c18. A tap can only step in c19 after its
@@ -379,14 +379,14 @@ acquisition run and the four-state reset check.
 ==============================================  ================  ==============================================
 Change                                          Run               Result
 ==============================================  ================  ==============================================
-moving flag at the mirror gates tied low        acquisition       fails: ``mirror_gate_open``,
-                                                                  ``mirror_equals_tap`` and 22 bench errors
+moving flag at the mirror gates tied low        acquisition       fails ``mirror_gate_open`` and
+                                                                  ``mirror_equals_tap``, 22 bench errors
 mirror strobes taken from the mirror gates'     acquisition       symbols and read-back pass bit-exact, and
 enables, which open more often                                    ``strobes_agree`` fails, so only the
                                                                   assertion shows a strobe that is not exact
-strobes without ring writes (step and reset     fullscale_tap     fails: 33 bench errors from the first symbol
-only), gates unchanged                                            of the case, which follows its tap writes
-slices' tap gates shut while the slice's core   core_reset,       both fail: the symbols read 0x7f after
+strobes without ring writes (step and reset     fullscale_tap     fails with 33 bench errors from the first
+only), gates unchanged                                            symbol of the case, after its tap writes
+slices' tap gates shut while the slice's core   core_reset,       both fail, with symbols of 0x7f after
 reset is asserted                               fullscale_tap     power-up
 the same                                        four-state reset  passes, so it does not see unknown slice
                                                 check             taps
