@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 open_step 7_scan_stitch
+set_max_transition $placement_max_slew [current_design]
 
 estimate_parasitics -placement
 

@@ -67,11 +67,12 @@ set scan_inverter INVx2_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
 set unbuffered_ports {core_clk ring_clk scan_en test_mode}
 set place_density 0.68
-# Timing-driven global placement repairs slews on wires that its first
-# spreading still draws long. At the 100 ps limit of the constraints that
-# repair grew the slice's cells by a fifth in buffers that later steps took
-# out again, so it works to the 150 ps of release 1.0, and the steps from
-# the clock tree on hold every edge to the flow's own limit below.
+# Placement repairs slews on wires that it still draws long. At the 100 ps
+# limit of the constraints the first timing-driven repair grew the slice's
+# cells by a fifth in buffers, and the setup repair after legalization added
+# 14,000 more, so both placement steps work to the 150 ps of release 1.0,
+# and the steps from the clock tree on hold every edge to the flow's own
+# limit below.
 set placement_max_slew 150
 set setup_margin 0
 set report_paths 20
