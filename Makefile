@@ -30,7 +30,7 @@ script_13_finish := flow/finish.tcl
 COMMON := flow/platform.tcl flow/common.tcl
 ABSTRACT_CORNERS := SS FF TT
 
-.PHONY: all flow synth floorplan place route abstract equiv handoff base-handoff images xcheck access-check scan-shift flat-timing eco-room signoff ci clean FORCE
+.PHONY: all flow synth floorplan place route abstract equiv handoff base-handoff images xcheck access-check scan-shift scan-shift-negative flat-timing eco-room signoff ci clean FORCE
 all: flow
 flow: route
 synth: $(addprefix synth-,$(LEVELS))
@@ -197,6 +197,23 @@ scan-shift-weq_top: $(CHECKS)/scan_shift/weq_top.v $(CHECKS)/scan_shift/weq_slic
 	$(PYTHON) scripts/scan_shift.py weq_top $< --block $(word 2,$^) --out $(CHECKS)/scan_shift/weq_top \
 		--simulator '$(SCAN_SIMULATOR)'
 
+# Negative run: a copy of the slice's netlist with the test enable of one clock
+# gate tied low must fail, with that gate reported as not opened by test_mode
+.PHONY: scan-shift-negative
+NEGATIVE := $(CHECKS)/scan_shift/negative
+scan-shift-negative: $(CHECKS)/scan_shift/weq_slice.v
+	@mkdir -p $(NEGATIVE)
+	$(PYTHON) scripts/tie_test_enable.py $< $(NEGATIVE)/weq_slice.v
+	@if $(PYTHON) scripts/scan_shift.py weq_slice $(NEGATIVE)/weq_slice.v --out $(NEGATIVE) \
+		--simulator '$(SCAN_SIMULATOR)' > $(NEGATIVE)/scan_shift.log 2>&1; then \
+		cat $(NEGATIVE)/scan_shift.log; \
+		echo "scan-shift-negative: FAIL, the netlist with a gate's test enable tied low passed"; exit 1; \
+	fi
+	@grep -E 'not opened by test_mode|FAIL|did not pass' $(NEGATIVE)/scan_shift.log
+	@grep -q 'not opened by test_mode' $(NEGATIVE)/scan_shift.log || \
+		{ echo "scan-shift-negative: FAIL, the run failed without reporting the gate"; exit 1; }
+	@echo "scan-shift-negative: PASS, the bad netlist fails"
+
 # Hand-off views of each finished level: GDS, LEF, Liberty per corner,
 # netlist, SPEF and the constraints of each mode, in a folder per revision
 # and level
@@ -250,7 +267,7 @@ eco-room: $(BUILD)/weq_slice/13_finish.odb $(BUILD)/weq_top/13_finish.odb
 SIGNOFF_CORES ?= 12
 signoff: route base-handoff
 	status=0; \
-	for target in equiv xcheck access-check scan-shift flat-timing eco-room; do $(MAKE) $$target || status=1; done; \
+	for target in equiv xcheck access-check scan-shift scan-shift-negative flat-timing eco-room; do $(MAKE) $$target || status=1; done; \
 	for level in $(LEVELS); do $(PYTHON) scripts/check_floorplan.py $$level || status=1; done; \
 	for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) > $(HANDOFF)/$$level/signoff.txt 2>&1 || status=1; \

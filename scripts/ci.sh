@@ -87,6 +87,7 @@ for level in $LEVELS; do
     step "floorplan_$level" python3 scripts/check_floorplan.py "$level" --pending signoff/pending
 done
 step scan_shift make scan-shift THREADS=4
+step scan_shift_negative make scan-shift-negative THREADS=4
 wait
 
 passed=0

@@ -33,6 +33,10 @@ FLAVOUR_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL)$")
 INVERTING_BUFFERS = re.compile(r"(INV|CKINVDC)x\w*_ASAP7_75t_(R|L|SL)$")
 BUFFERS = re.compile(r"(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"SDF[HL]x\d_ASAP7_75t_(R|L|SL)$")
+CLOCK_GATE = re.compile(r"ICGx\w*_ASAP7_75t_(R|L|SL)$")
+
+# Every clock gate must be opened in shift mode by its test enable SE, driven from this port.
+TEST_ENABLE_PORT = "test_mode"
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
 
@@ -295,29 +299,85 @@ class Tracer:
                 found.append(instance.name)
         return found
 
-    def clock_port(self, module, net):
-        """The input port that a clock net comes from, through repeaters."""
+    def source(self, module, net):
+        """Follow a net back through buffers and inverters.
+
+        Returns what drives it there, ("port", name), ("const", value) or ("instance", instance, pin),
+        and the number of inverters passed."""
         drivers = self.drivers(module)
+        inversions = 0
         for _ in range(1000):
+            if net.startswith("1'b"):
+                return ("const", net), inversions
             driver = drivers.get(net)
             if driver is None:
-                return None
+                return ("undriven", net), inversions
             if driver[0] == "port":
-                return driver[1]
+                return driver, inversions
             if driver[0] == "assign":
                 net = driver[1]
                 continue
             instance = driver[1]
-            if not (BUFFERS.match(instance.master) or INVERTING_BUFFERS.match(instance.master)):
-                return None
+            if INVERTING_BUFFERS.match(instance.master):
+                inversions += 1
+            elif not BUFFERS.match(instance.master):
+                return driver, inversions
             net = instance.pins["A"][0]
-        return None
+        return ("loop", net), inversions
+
+    def test_enable(self, module, net):
+        """Where a clock gate's SE comes from: ("port", name, inversions) or ("fault", text)."""
+        driver, inversions = self.source(module, net)
+        if driver[0] == "port":
+            return ("port", driver[1], inversions)
+        if driver[0] == "const":
+            return ("fault", f"tied to {driver[1]}")
+        if driver[0] == "instance":
+            return ("fault", f"driven by {driver[1].name} ({driver[1].master}) pin {driver[2]}")
+        return ("fault", f"{driver[0]} at net {driver[1]}")
+
+    def clock_port(self, module, net):
+        """The input port that a clock net comes from, through repeaters and clock gates.
+
+        Returns the port or None, and for each gate passed its instance path and the source of its
+        test enable, as test_enable gives it."""
+        gates = []
+        for _ in range(1000):
+            driver, _ = self.source(module, net)
+            if driver[0] == "port":
+                return driver[1], gates
+            if driver[0] != "instance":
+                return None, gates
+            _, instance, pin = driver
+            if not (CLOCK_GATE.match(instance.master) and pin == "GCLK"):
+                return None, gates
+            gates.append((instance.name, self.test_enable(module, instance.pins["SE"][0])))
+            net = instance.pins["CLK"][0]
+        return None, gates
+
+    def outer_clock(self, module, instance, clock):
+        """A clock of a block's flop, as seen from the level that holds the block."""
+        port, gates = clock
+        if port is None:
+            return None, [(f"{instance.name}/{gate}", enable) for gate, enable in gates]
+        outer_port, outer_gates = self.clock_port(module, instance.pins[port][0]) if port in instance.pins \
+            else (None, [])
+        mapped = []
+        for gate, enable in gates:
+            if enable[0] == "port":
+                if enable[1] not in instance.pins:
+                    enable = ("fault", f"from pin {enable[1]} of {instance.name}, which is not connected")
+                else:
+                    outer = self.test_enable(module, instance.pins[enable[1]][0])
+                    enable = (outer[0], outer[1], outer[2] + enable[2]) if outer[0] == "port" else outer
+            mapped.append((f"{instance.name}/{gate}", enable))
+        return outer_port, mapped + outer_gates
 
     def trace(self, module, net):
         """Walk back from a net to the scan input that feeds it.
 
         Returns the scan input bit, the flops from scan input to scan output, the number of
-        inverting stages and the clock port of every flop, or raises NetlistError."""
+        inverting stages and the clock of every flop as clock_port gives it, or raises NetlistError."""
         drivers = self.drivers(module)
         flops = []
         clocks = []
@@ -350,8 +410,7 @@ class Tracer:
                 start, inner_flops, inner_inversions, inner_clocks = inner
                 flops += [f"{instance.name}/{name}" for name in reversed(inner_flops)]
                 for clock in reversed(inner_clocks):
-                    outer = instance.pins.get(clock, [None])[0] if clock else None
-                    clocks.append(self.clock_port(module, outer) if outer else None)
+                    clocks.append(self.outer_clock(module, instance, clock))
                 inversions += inner_inversions
                 net = self.pin_bits(instance, "scan_in")[start]
             elif SCAN_FLOP.match(master):
@@ -387,7 +446,7 @@ def chains_of(tracer, module):
     on_chain = {}
     for output in outputs:
         index = int(output[len("scan_out["):-1])
-        chain = {"index": index, "start": None, "length": 0, "inversions": 0, "clock": None}
+        chain = {"index": index, "start": None, "length": 0, "inversions": 0, "clock": None, "gated": 0, "gates": 0}
         chains.append(chain)
         try:
             start, flops, inversions, clocks = tracer.trace(module, output)
@@ -399,11 +458,28 @@ def chains_of(tracer, module):
             problems.append(f"chain {index}: scan_out[{index}] is fed from {start}")
         if not flops:
             problems.append(f"chain {index}: no flop between {start} and scan_out[{index}]")
-        domains = sorted(set(str(clock) for clock in clocks))
+        domains = sorted(set(str(port) for port, _ in clocks))
         if len(domains) != 1 or domains[0] == "None":
             problems.append(f"chain {index}: flops clocked from {', '.join(domains)}")
         else:
             chain["clock"] = domains[0]
+
+        # Gates between the clock port and the chain's flops
+        gates = {}
+        for port, passed in clocks:
+            for gate, enable in passed:
+                gates[gate] = enable
+        chain["gated"] = sum(1 for _, passed in clocks if passed)
+        chain["gates"] = len(gates)
+        for gate, enable in sorted(gates.items()):
+            if enable[0] == "port" and enable[1] == TEST_ENABLE_PORT and enable[2] % 2 == 0:
+                continue
+            if enable[0] == "port":
+                source = f"{enable[1]}{' inverted' if enable[2] % 2 else ''}"
+                reason = f"its test enable SE comes from port {source}"
+            else:
+                reason = f"its test enable SE is {enable[1]}"
+            problems.append(f"chain {index}: clock gate {gate} is not opened by {TEST_ENABLE_PORT}, {reason}")
         overlaps = {}
         for flop in flops:
             if flop in on_chain:
@@ -598,11 +674,12 @@ def main():
     traced = time.time()
 
     print(f"{name}: {flop_count} flops, {len(chains)} chains in {args.netlist}")
-    print(f"{name}: chain  clock      flops  inverters  scan_out")
+    print(f"{name}: chain  clock      flops  inverters  scan_out  gated flops  gates")
     for chain in sorted(chains, key=lambda chain: chain["index"]):
         inverters = chain["inversions"] - chain["length"]
         polarity = "inverted" if chain["inversions"] % 2 else "upright"
-        print(f"{name}: {chain['index']:5d}  {str(chain['clock']):9s} {chain['length']:6d}  {inverters:9d}  {polarity}")
+        print(f"{name}: {chain['index']:5d}  {str(chain['clock']):9s} {chain['length']:6d}  {inverters:9d}  "
+              f"{polarity:8s}  {chain['gated']:11d}  {chain['gates']:5d}")
 
     # A chain that reaches some scan input is still shifted, so that the
     # simulation shows what its faults do.
