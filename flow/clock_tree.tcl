@@ -272,9 +272,29 @@ foreach net [[block] getNets] {
         lappend long_nets [list $loads [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
     }
 }
+# A halfway point over a hardened block has no row under it, and the
+# legalizer may find none near enough, so the repeater moves to the block's
+# nearest edge and 2 um beyond.
+proc clear_of_blocks {x y} {
+    set gap [dbu 2.0]
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set moves [list \
+            [list [expr {$x - [$box xMin] + $gap}] [expr {[$box xMin] - $gap}] $y] \
+            [list [expr {[$box xMax] - $x + $gap}] [expr {[$box xMax] + $gap}] $y] \
+            [list [expr {$y - [$box yMin] + $gap}] $x [expr {[$box yMin] - $gap}]] \
+            [list [expr {[$box yMax] - $y + $gap}] $x [expr {[$box yMax] + $gap}]]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
 set index 0
 foreach long $long_nets {
     lassign $long loads x y
+    lassign [clear_of_blocks $x $y] x y
     insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap iterm $loads {pin_of $iterm}] \
         -location [list [microns $x] [microns $y]] -buffer_name clkbuf_repeater_$index -net_name clknet_repeater_$index
     [[lindex $loads 0] getNet] setSigType CLOCK
@@ -306,14 +326,14 @@ proc stripe_centres {net} {
     return $centres
 }
 
-proc row_holds {x0 x1 y} {
+proc row_orient {x0 x1 y} {
     foreach row [[block] getRows] {
         set box [$row getBBox]
         if {[$box yMin] == $y && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
-            return 1
+            return [$row getOrient]
         }
     }
-    return 0
+    return ""
 }
 
 set power_stripes [stripe_centres VDD]
@@ -360,7 +380,8 @@ foreach inst [[block] getInsts] {
         if {[lindex $pair 0] > $stripe_reach} break
         set x0 [expr {$core_x + (([lindex $pair 1] - $width / 2 - $core_x) / $site) * $site}]
         set x1 [expr {$x0 + $width}]
-        if {![row_holds $x0 $x1 $y]} continue
+        set orient [row_orient $x0 $x1 $y]
+        if {$orient eq ""} continue
         set clear 1
         foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
             if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
@@ -369,6 +390,8 @@ foreach inst [[block] getInsts] {
         }
         if {!$clear} continue
         dict lappend taken $y [list $x0 $x1]
+        # A repeater comes unflipped from its insertion.
+        $inst setOrient $orient
         $inst setLocation $x0 $y
         $inst setPlacementStatus FIRM
         incr moved
@@ -393,7 +416,7 @@ set_dont_touch [get_cells port_buffer_*]
 repair_timing -setup {*}$setup_repair_options -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
-check_placement
+check_placement -verbose
 
 estimate_parasitics -placement
 report_corners 9_clock_tree
