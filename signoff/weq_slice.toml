@@ -127,3 +127,11 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Bench of the tap strobes at the slice's own ports, where tap_h can change
+# without its strobe, which the top never does
+[[extra_bench]]
+top = "weq_slice_strobe_tb"
+files = ["tests/weq_slice_strobe_tb.sv"]
+plusargs = ["+test=strobes"]
+timescale = "1ns/1ps"
