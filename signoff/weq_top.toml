@@ -102,3 +102,11 @@ input_ns = [0.0, 2.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# Bench of the tap group strobes and the setting gates, through ring writes of
+# one tap per group and a core reset alone in mid-traffic
+[[extra_bench]]
+top = "weq_gating_tb"
+files = ["tb/weq_tb_pkg.sv", "tests/weq_gating_tb.sv"]
+plusargs = ["+test=tap_groups", "+test=core_reset"]
+timescale = "1ns/1ps"
