@@ -349,8 +349,10 @@ checks. Where a run that covers a case has not been made yet, the last column sa
      - medium
      - No enable logic in the slice. The strobe drives the gate's enable directly, and the enable logic
        is at the top. The slice's RTL has nothing between ``tap_strobe`` and the gates' enables.
-     - The slice and top mutant checks on the first gated RTL, which are still to be run. A mutant that
-       survives gets a better test in a bench of its own outside the locked one.
+     - The slice and top mutant checks on the first gated RTL, at commits 7fb881e and 73a6990. The
+       slice's one new survivor, the gate of group 13 held open by its test enable, is caught by the
+       slice's strobe bench outside the locked one, and the top had none (Mutants and coverage of the
+       gated RTL record).
    * - 29
      - In the first gated layout of the top each mirror gate took the far half's c19 step on its enable.
        The step crosses the spine and reached the enable up to about 90 ps late under the gating check,
