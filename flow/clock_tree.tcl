@@ -403,6 +403,37 @@ foreach inst [[block] getInsts] {
 }
 puts "clock_tree: $moved clock buffers fixed on stripe pairs, $left left to legalization"
 
+# Long clock wires at double width
+# Where a tree buffer's farthest load lies beyond the trunk reach, as on the
+# ring clock's second level, which drives buffers 170 um apart on both sides
+# of the spine (127 ps at its far end after routing), and on the root
+# repeater's 86 um to the middle of the die (107 ps), the net is routed at
+# twice the layers' width and spacing. Its delay to every load shrinks
+# alike, so the tree's balance holds, which more repeaters would not keep.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [centre_of [$driver getBBox]] driver_x driver_y
+    set farthest 0
+    foreach iterm [$net getITerms] {
+        lassign [centre_of [$iterm getBBox]] x y
+        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$farthest > [dbu $clock_trunk_reach]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "clock_tree: $trunk_nets clock nets at double width and spacing"
+
 # Port budgets follow the tree
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -86,6 +86,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set clock_max_slew 60
 set clock_wire_reach 100
+set clock_trunk_reach 60
 set leaf_clocked_macros {fakeregfile_32x46}
 
 # Repair after the clock tree. Flat timing reads hold inside a slice up to
