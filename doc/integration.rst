@@ -225,8 +225,10 @@ Scan and test modes
 
 Every flop is scanned. Each copy has 53 chains, each on its own pin pair. Slice k uses ``scan_in`` and
 ``scan_out`` 9k to 9k+7 for its core chains and 9k+8 for its ring chain, the top's own core chains use 36 to
-51 and its ring chain 52. Core chains are clocked by ``core_clk`` and hold at most 940 flops, and the
-ring chains are clocked by ``ring_clk``.
+51 and its ring chain 52. Core chains are clocked by ``core_clk`` and hold at most 1,000 flops, 800 to 801
+in a slice and 942 to 943 at the top. The ring chains are clocked by ``ring_clk`` and hold 100 flops in a
+slice and 109 at the top. These lengths follow from the flop counts in the Watrous-EQ specification (Scan),
+where the clock gates of release 1.1 add 48 flops to the top's core chains and none to a slice's.
 
 ======  ===========  =============  ============  ============
 Mode    ``scan_en``  ``test_mode``  ``core_clk``  ``ring_clk``
@@ -235,8 +237,17 @@ func    0            0              677.9 ps      10 ns
 shift   1            1              5 ns          5 ns
 ======  ===========  =============  ============  ============
 
-``scan_en`` drives a buffer tree inside the block. ``test_mode`` is meant for the test enable of clock gates,
-but the present design has none, and the pin has no load. Only shift is a timed mode. Capture at speed is not
+The tap and setting registers are clocked through integrated clock gates, all on ``core_clk``: 17 in each
+slice (one per tap group, opened by the top's tap strobes, and one on the setting registers) and 33 at the
+top, 101 in the block. ``test_mode`` drives the test enable of every gate. In shift mode it opens every
+gate, so every flop shifts whatever the strobes and write enables hold, and in functional mode it must be
+held at 0 so that the gates follow their enables. The chip's test controller must therefore hold
+``test_mode`` at 1 while it shifts, or the 1,200 gated flops of each slice and the 2,328 of the top keep
+their values and break their chains. The gates are not flops and sit on no chain. The project's scan shift
+simulation follows each flop's clock through the gates, and it shifted every chain of both gated levels
+after placement, 9 in the slice and 53 at the top (commit 8738078).
+
+``scan_en`` drives a buffer tree inside the block. Only shift is a timed mode. Capture at speed is not
 constrained, and test patterns are not part of the block.
 
 Sixteen copies
@@ -252,7 +263,7 @@ at 7 on its way out. The responses of chained copies could then not be told apar
 controller therefore gives each copy a ring segment of its own, from ``ring_in_*`` to ``ring_out_*``.
 
 The sixteen copies carry 848 scan pin pairs. The chip's test architecture decides whether they are
-concatenated, compressed or multiplexed. The longest chain is 940 flops, so a full load takes about
+concatenated, compressed or multiplexed. The longest chain is 943 flops, so a full load takes about
 4.7 us at the 5 ns shift period.
 
 Open items
