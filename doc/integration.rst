@@ -109,10 +109,13 @@ sample inputs               194     340.5 / 349.0 / 357.7          204.1 / 209.5
 symbol outputs              130     337.7 / 342.3 / 346.6          201.2 / 204.6 / 208.1
 ==========================  ======  =============================  =============================
 
-The figures are those of release 1.0 (the release run of commit 67366b9), and both revisions have them, since the ECO
-keeps the clock tree. The budgets count from the mean over the top's own registers, and the means of the
-two edge groups lie within 4 ps of it. Inside the block the registers' clock arrivals spread by 32.1 ps at
-SS across the hierarchy (18.7 ps at FF), and facing registers of a slice and the spine by at most 12.4 ps.
+The figures are those of release 1.0 (the release run of commit 67366b9), and both of its revisions have
+them, since its ECO kept the clock tree. The budgets count from the mean over the top's own registers, and
+the means of the two edge groups lie within 4 ps of it. Inside the block the registers' clock arrivals
+spread by 32.1 ps at SS across the hierarchy (18.7 ps at FF), and facing registers of a slice and the spine
+by at most 12.4 ps. Release 1.1 builds its tree anew, with the clock gates in it and its longest clock nets
+routed at double width and spacing (Top clock tree record), so its insertion delays will differ. They are
+given here once its release run has been made.
 
 Port timing
 -----------
@@ -157,9 +160,15 @@ straps, the M6 supply pins of each slice.
 
 Static IR drop is held to 3% per rail from the bump sites to the cells, 2.2% in the top and 0.8% in each
 slice. Any drop that the chip adds above the bump sites, in the bumps and the package, is outside this
-budget. Sign-off's power check reads 293.2 mW for the testbench's workload at the typical corner,
-235.7 mW of it in the four slices (58.9 mW each), and the IR analysis draws the same currents. The ECO
-revision has the same netlist and the same power.
+budget.
+
+The power, currents and drops in this section are those of release 1.0 (the release run of commit 67366b9),
+which has no clock gate. There, sign-off's power check read 293.2 mW for the testbench's workload at the
+typical corner, 235.7 mW of it in the four slices (58.9 mW each), and the IR analysis drew the same
+currents. Its ECO revision had the same netlist and the same power. Release 1.1 gates the tap and setting
+registers to bring the standard cells' power to at most 17.5 mW in a slice and 41.5 mW in the top's own
+cells, the goals of the sign-off limits, and leaves the memories as they are. Its power and IR drop have
+not been measured yet and will come from its own sign-off.
 
 Both checks count each memory at the power of its Liberty view, and add the fixed amount that the sign-off
 configuration sets for every instance, 1.5 mW per register file and 1.0 mW per pilot memory. The views are
@@ -174,7 +183,8 @@ weighted by a transfer resistance that is never negative. Less current at any si
 drop at every node. At all 18 memories the specification's power is below what the analysis counted, and
 so is the power of each slice that the top's analysis takes.
 
-For the chip's power budget, the equalizer (four slices and the top's own cells and memories) draws:
+For the chip's power budget, the equalizer of release 1.0 (four slices and the top's own cells and
+memories) drew:
 
 =======================================  =======  =========  =========  ==============
 Memories counted at                      Slice    Top's own  Equalizer  16 equalizers
@@ -184,7 +194,7 @@ the specification's 1.5 mW and 1.0 mW    26.7 mW  49.3 mW    155.9 mW   2.49 W
 their views and the added amounts        58.9 mW  57.5 mW    293.2 mW   4.69 W
 =======================================  =======  =========  =========  ==============
 
-The standard cells draw 20.7 mW of each slice's power and 47.3 mW of the top's own, 129.9 mW per
+The standard cells drew 20.7 mW of each slice's power and 47.3 mW of the top's own, 129.9 mW per
 equalizer. The figures are those of the power check of release 1.0 (the release run of commit 67366b9)
 at the typical corner on the workload, split as the Power of release 1.0 record in ``runs/`` gives them,
 and the last row is what sign-off counts. The kit's memory models are not characterized memories, so the
@@ -272,5 +282,8 @@ Open items
 * Both revisions are signed off at both levels in release 1.0. Its timing rests on typical-only memory
   views, and the top's on the slice's timing views, so it is an estimate. The command's DRC deck ran on a
   sample of 10 um windows at each level.
+* Release 1.1 is not signed off at either level. Its layouts so far are the flow's builds that the Layout
+  of the gated design and Top clock tree records describe, and its insertion delays, power and IR drop are
+  still to be measured.
 * The specification's Open points section lists what remains of the design's function, among them the
   30 and 60 degree links that are still separating at the end of the short polarization cases.
