@@ -629,9 +629,8 @@ seventeenth chain. At 292 rows the densest bin holds 72.8% and global routing ag
 Timing budgets
 --------------
 
-The core period is 677.9 ps with 20 ps setup uncertainty, 5 ps hold uncertainty (10 ps in the ECO
-revision) and 5% derates at SS, 0.63 V, 100 C. Every flop is a scan flop (SDFHx1, about 82 ps from clock to
-output and 24 ps setup at SS).
+The core period is 677.9 ps with 20 ps setup uncertainty, 10 ps hold uncertainty and 5% derates at SS,
+0.63 V, 100 C. Every flop is a scan flop (SDFHx1, about 82 ps from clock to output and 24 ps setup at SS).
 
 Stage in one level:
 
@@ -648,15 +647,19 @@ the ring ports have 4 ns.
 The loop takes 20 cycles of the 24 allowed. The accumulate stage is the only recurrence, with a 27-bit add
 and saturation in one stage of about 510 ps.
 
-Hold and slew margins. Release 1.0 had a base revision at 5 ps of hold uncertainty and a 150 ps slew limit,
-and an ECO revision at 10 ps and 100 ps that could add, resize or move at most 4% of a level's instances.
-Its base was therefore repaired for hold 10 ps beyond its own uncertainty and for slew to 95 ps, and no
-endpoint or pin was left for the ECO to mend (ECO record). Release 1.1 is built at the production rules
-from the start: its mode constraints state 10 ps and 100 ps. The flow repairs hold 5 ps beyond them, in
-shift mode as well as in functional mode, because flat timing reads hold inside a slice up to 5 ps worse
-than the slice alone, and it holds data slews to 95 ps. The scan paths need the margin as much as any,
-because a chain links neighbouring flops with short wires. The hold padding is the same as in release 1.0,
-where the hold buffers took 2.74% of cell area in the slice and 0.63% at the top.
+Hold and slew margins. Release 1.1 is one revision for production, built at the production rules from
+the start, and its mode constraints state 10 ps of hold uncertainty and a 100 ps slew limit on data nets. The
+flow repairs hold 5 ps beyond that uncertainty, in shift mode as well as in functional mode, because flat
+timing reads hold inside a slice up to 5 ps worse than the slice alone. The scan paths need the margin as
+much as any, because a chain links neighbouring flops with short wires. From the clock tree on, the flow
+holds data slews to 95 ps. Synthesis and placement work to 150 ps instead, because at 100 ps their repairs
+filled the slice with buffers for edges that the later steps set anew (Layout of the gated design record).
+
+Release 1.0 had a base revision at 5 ps of hold uncertainty and a 150 ps slew limit, and an ECO revision
+at 10 ps and 100 ps that could add, resize or move at most 4% of a level's instances. Its base was
+therefore repaired for hold 10 ps beyond its own uncertainty and for slew to 95 ps, so that no endpoint or
+pin was left for the ECO to mend (ECO record). That is the same hold padding as release 1.1's, and in
+release 1.0 the hold buffers took 2.74% of cell area in the slice and 0.63% at the top.
 
 Edge registers and the chip's clock. The sample and symbol budgets count from the mean clock arrival at the
 block's registers, which is how the mode constraints state every port budget and how sign-off times them, with
@@ -820,28 +823,28 @@ Level          Flops   Core chains                     Ring chain       Top ``sc
 =============  ======  ==============================  ===============  ================================
 ``weq_slice``  6,507   8 of 800 to 801 flops           1 of 100 flops   slice k: core 9k to 9k+7, ring
                                                                         9k+8
-``weq_top``    15,135  16 of 939 to 940 flops          1 of 109 flops   core 36 to 51, ring 52
+``weq_top``    15,183  16 of 942 to 943 flops          1 of 109 flops   core 36 to 51, ring 52
 =============  ======  ==============================  ===============  ================================
 
-The flop counts are those of the synthesis at RTL freeze and the chain lengths those of the placed levels.
-The number of chains is set per level in the flow settings. The exchange detector and the wider step range
-took the top from 13,921 to 15,135 flops, so it gained a sixteenth core chain. The top's chains have about 6%
-of room below 1,000 flops and the slice's about 25%, and beyond that a level needs another chain and another
-top pin pair.
-
-The clock gates of release 1.1 add 48 flops at the top (16 strobe registers and 8 moving flags per half)
-and none in the slice, so the top's 16 chains can still stay below 1,000 flops.
+The slice's figures are those of the synthesis at RTL freeze and of its placed chains, which the clock
+gates leave as they were. The clock gates add 48 flops at the top (16 strobe registers and 8 moving flags
+per half), all on ``core_clk``, so release 1.0's 15,026 core flops there become 15,074, which the 16 core
+chains share as 942 or 943 each. The number of chains is set per level in the flow settings. The exchange
+detector and the wider step range took the top from 13,921 to 15,135 flops in release 1.0, so it gained a
+sixteenth core chain. The top's chains have about 6% of room below 1,000 flops and the slice's about 25%,
+and beyond that a level needs another chain and another top pin pair.
 
 ``scan_en`` reaches every SE pin through a buffer tree that the electrical repair builds. Shift mode holds
 ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 5 ns (200 MHz) from their pins. A full load of the
-longest chain takes 940 shifts, about 4.7 us.
+longest chain takes 943 shifts, about 4.7 us.
 
 Every clock gate takes ``test_mode`` on its test enable, so in shift mode every gate is open and every flop
 shifts, whatever the strobes and write enables hold. The gates are not flops and stay off the chains. In
 functional mode the constraints hold ``test_mode`` at 0 and the gates follow their enables. The floorplan
 and scan check fails a gate whose test enable is not driven by ``test_mode`` without inversion. The scan
 shift simulation must follow each flop's clock through the gates to the clock pin, shift every chain of
-both gated levels, and fail on a netlist in which one gate's test enable is tied low.
+both gated levels, and fail on a netlist in which one gate's test enable is tied low. It shifted all 9
+chains of the gated slice and all 53 of the gated top after placement (commit 8738078).
 
 Verification
 ------------
