@@ -12,7 +12,9 @@ The slice's drop peaked at the clock buffer of each register file. The tree put 
 file's clock pins, which is the end of a row whose rails the file's halo cuts off, so those rails were fed
 from one side only, by the nearest M5 stripe 3.3 um away. The map of the trial route showed 10 mV there and
 about 1 mV on the rails around it. The file itself read 6.4 mV (0.91%), at the point near its middle where
-sign-off feeds in its 1.5 mW, and most of that lay in the single cuts of the vias from its M5 stripes.
+sign-off feeds in its power, and most of that lay in the single cuts of the vias from its M5 stripes. That
+power is the memory view's own 8.07 mW and the configured 1.5 mW, 9.57 mW in all (Power of release 1.0
+record, Memories), not the 1.5 mW alone.
 
 The buffer now sits on the nearest M5 stripe outside the halo, and the files' own M5 stripes go from
 0.12 um to 0.312 um, so their vias get more cuts. ``signoff run signoff/weq_slice.toml --only ir`` on the
