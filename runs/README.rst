@@ -55,6 +55,8 @@ release 1.0 ECO    weq_top    sign-off          +17.4     0       +5.0 FF    -  
 1.0 repeat         weq_top    sign-off          +17.4     0       +10.0 FF   -         0       15,509
 1.0 repeat ECO     weq_slice  sign-off          +30.7     0       +7.0 FF    -         0       7,903
 1.0 repeat ECO     weq_top    sign-off          +17.4     0       +5.0 FF    -         0       15,509
+gated top          weq_top    end of flow       -13.4     -864
+wide clock nets    weq_top    end of flow       +6.0      0       +8.5 FF
 =================  =========  ================  ========  ======  =========  ========  ======  ==========
 
 DRC is the router's own count at the last step reached, and in a sign-off row the markers of sign-off's
@@ -63,7 +65,9 @@ out, and their timing is the ECO's, with 10 ps of hold uncertainty). The sign-of
 error beyond a stock block's. Area is that of the level's standard cells and taps, without memories or
 slices. The top's synthesized area leaves out the slices, which it reads as black boxes. Release 4 is the
 release run of commit 7c847a2, release 1.0 that of commit 67366b9, and 1.0 repeat the same run made
-again in a fresh clone of commit aa22f96, whose build inputs are those of 67366b9.
+again in a fresh clone of commit aa22f96, whose build inputs are those of 67366b9. The last two rows are
+release 1.1's gated top before and after the clock wire rule of commit 426e882, and a blank cell there is a
+figure that the commit does not give. Their hold is at the production rules' 10 ps of uncertainty.
 
 =============================  ====================================================================
 Record                         What it decided
@@ -99,6 +103,11 @@ Record                         What it decided
                                the memory power that the checks count
 ``strobe_budget.rst``          the slice's strobe input budget, 340 ps at most and 20 ps at least,
                                from the strobe paths of the first gated slice layout
+``gating_layout.rst``          the gated design's layout settings: gated registers timed with the
+                               rest in synthesis, 150 ps in synthesis and placement, and the mirror
+                               gates on the registered moving flag
+``top_clock_tree.rst``         the gated top's clock buffers in their rows' orientation, repeaters off
+                               the slices, and clock nets over 60 um at double width and spacing
 =============================  ====================================================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by
