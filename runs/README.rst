@@ -103,6 +103,8 @@ Record                         What it decided
                                the memory power that the checks count
 ``strobe_budget.rst``          the slice's strobe input budget, 340 ps at most and 20 ps at least,
                                from the strobe paths of the first gated slice layout
+``mutants_release11.rst``      the mutant and coverage runs of the first gated RTL, and the extra
+                               strobe benches that catch the slice's new survivor
 ``gating_layout.rst``          the gated design's layout settings: gated registers timed with the
                                rest in synthesis, 150 ps in synthesis and placement, and the mirror
                                gates on the registered moving flag
