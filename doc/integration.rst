@@ -113,9 +113,9 @@ The figures are those of release 1.0 (the release run of commit 67366b9), and bo
 them, since its ECO kept the clock tree. The budgets count from the mean over the top's own registers, and
 the means of the two edge groups lie within 4 ps of it. Inside the block the registers' clock arrivals
 spread by 32.1 ps at SS across the hierarchy (18.7 ps at FF), and facing registers of a slice and the spine
-by at most 12.4 ps. Release 1.1 builds its tree anew, with the clock gates in it and its longest clock nets
-routed at double width and spacing (Top clock tree record), so its insertion delays will differ. They are
-given here once its release run has been made.
+by at most 12.4 ps. Release 1.1 builds its tree anew, with the clock gates in it and its longest clock
+nets routed at double width and spacing (Clock tree of the gated top record), so its insertion delays will
+differ. They are given here once its release run has been made.
 
 Port timing
 -----------
@@ -283,7 +283,7 @@ Open items
   views, and the top's on the slice's timing views, so it is an estimate. The command's DRC deck ran on a
   sample of 10 um windows at each level.
 * Release 1.1 is not signed off at either level. Its layouts so far are the flow's builds that the Layout
-  of the gated design and Top clock tree records describe, and its insertion delays, power and IR drop are
-  still to be measured.
+  of the gated design and Clock tree of the gated top records describe, and its insertion delays, power
+  and IR drop are still to be measured.
 * The specification's Open points section lists what remains of the design's function, among them the
   30 and 60 degree links that are still separating at the end of the short polarization cases.
