@@ -82,9 +82,9 @@ Power
 
 The clock gates are the one power lever in the RTL. No commit records the power check of a gated
 layout, so this record gives no measured gain for the gates or for any later lever on the tree or on cell
-thresholds and sizes. What the gates are expected to recover stands in the Power of release 1.0 record
-(commit 539c750): with their share of the tree, 2.88 to 2.99 mW of the 3.16 mW that the slice needs to
-reach its goal, and 5.83 to 6.05 mW of the top's 5.79 mW. The gates' own power is not in that estimate.
+thresholds and sizes. The Power of release 1.0 record (commit 539c750) estimates what gating the taps
+recovers with their share of the tree, 2.88 to 2.99 mW of the 3.16 mW that the slice needs to reach its
+goal and 5.83 to 6.05 mW of the top's 5.79 mW. The gates' own power is not in that estimate.
 
 What was not checked
 --------------------
