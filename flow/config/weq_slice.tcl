@@ -74,6 +74,12 @@ set place_density 0.68
 # and the steps from the clock tree on hold every edge to the flow's own
 # limit below.
 set placement_max_slew 150
+# Timing-driven global placement buffers and sizes at overflows of 0.3 and
+# 0.18, while wires are still drawn long, and kept those repairs: 725 um2 of
+# buffers (10.8% of the cells), mostly taken out or made small again later,
+# and the routed slice stood at 66.6%. The slice keeps none of them, so
+# detailed placement repairs on spread cells, and it routes at 65.5%.
+set place_keep_repairs_below 0
 set setup_margin 0
 set report_paths 20
 

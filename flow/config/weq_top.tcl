@@ -14,9 +14,11 @@ set synthesis_max_slew 150
 # around the spine, with channels between them and at the die edges.
 set block_master weq_slice
 # The spine's routing has room at 75 um, but its placement packed bins
-# beside it above the floorplan check's limit at 278 and 285 rows; 292 rows
-# (78.84 um) kept every bin within it.
-set spine_rows 292
+# beside it above the floorplan check's limit at 278 and 285 rows. 292 rows
+# served release 1.0, and with release 1.1's gates and strobes ten bins came
+# to 74.1 to 76.1% after placement's setup repair; 300 rows (81.0 um) put
+# the densest at 73.1%.
+set spine_rows 300
 # The slices' pins reach their tracks 13 rows from the die edge. At 15 rows
 # the slices moved two rows down to their tracks, and the spine's rows and
 # side pins, which follow these settings, were two rows off the real spine.
@@ -90,6 +92,10 @@ set scan_inverter INVx2_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
 set unbuffered_ports {core_clk ring_clk scan_en test_mode}
 set place_density 0.62
+# The top keeps the repairs of timing-driven global placement. Without them,
+# on the 300-row spine, its global route ended at -28.8 ps (-1.3 ps with them
+# on 292 rows), and one bin by the pilot memories came to 77.4%.
+set place_keep_repairs_below 1
 # Placement repairs slews on wires that it still draws long. At the 100 ps
 # limit of the constraints the first timing-driven repair grew the slice's
 # cells by a fifth in buffers, and the setup repair after legalization added
