@@ -95,21 +95,58 @@ if {[llength $bare] > 0} {
 }
 
 # Nets with router violations lose their wires and are routed again
-set violations [route_violations $report/drc_before.rpt]
-if {$violations > 0} {
+proc marked_nets {report} {
     set marked {}
-    set markers [open $report/drc_before.rpt]
+    set markers [open $report]
     foreach {match name} [regexp -all -inline {net:(\S+)} [read $markers]] {
         dict set marked $name 1
     }
     close $markers
-    foreach name [dict keys $marked] {
+    return [dict keys $marked]
+}
+
+proc reroute {names} {
+    foreach name $names {
         set net [[block] findNet $name]
         if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
     }
-    puts "eco: $violations router violations, [dict size $marked] nets routed again"
+}
+
+set violations [route_violations $report/drc_before.rpt]
+if {$violations > 0} {
+    set marked [marked_nets $report/drc_before.rpt]
+    puts "eco: $violations router violations, [llength $marked] nets routed again"
+    reroute $marked
     detailed_route {*}$route_options -output_drc $report/drc_reroute.rpt
+    set violations [route_violations $report/drc_reroute_check.rpt]
+}
+
+# A marker that stays lies where another net holds the track that the marked
+# net needs. Two nets that swap tracks gave two cuts of one net 48 nm apart,
+# so every net whose wires reach within 0.2 um of the marker is routed again
+# with it.
+if {$violations > 0} {
+    set markers [open $report/drc_reroute_check.rpt]
+    set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $markers]]
+    close $markers
+    set around {}
+    foreach {match x0 y0 x1 y1} $boxes {
+        set x0 [dbu [expr {$x0 - 0.2}]]
+        set y0 [dbu [expr {$y0 - 0.2}]]
+        set x1 [dbu [expr {$x1 + 0.2}]]
+        set y1 [dbu [expr {$y1 + 0.2}]]
+        foreach net [[block] getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            set box [[$net getWire] getBBox]
+            if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+                dict set around [$net getName] 1
+            }
+        }
+    }
+    puts "eco: $violations router violations left, [dict size $around] nets around them routed again"
+    reroute [dict keys $around]
+    detailed_route {*}$route_options -output_drc $report/drc_around.rpt
 }
 
 set violations [route_violations $report/drc.rpt]
