@@ -19,6 +19,63 @@ set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 check_placement
 
+# Flop thresholds
+# A flop's clock pin draws about 15% less in RVT than in LVT, and clock pins
+# are most of the standard cells' power. A flop whose data input and output
+# both keep this much setup slack at SS takes the RVT cell of the same size
+# and pins, which needs no new route. Flops whose own checks then miss the
+# margins go back, with the scan enable free so that shift hold counts too.
+proc flop_slacks {inst} {
+    set setup 1e6
+    set hold 1e6
+    foreach pin [get_pins -of_objects $inst] {
+        set name [get_property $pin lib_pin_name]
+        if {$name in {D QN}} {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $setup} {
+                set setup $slack
+            }
+        }
+        if {$name in {D SI}} {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack < $hold} {
+                set hold $slack
+            }
+        }
+    }
+    return [list $setup $hold]
+}
+
+if {[info exists flop_swap_slack]} {
+    unset_case_analysis [get_ports scan_en]
+    set swapped {}
+    foreach inst [get_cells -hierarchical *] {
+        set master [get_property $inst ref_name]
+        if {![regexp {^(SDFHx\d_ASAP7_75t_)L$} $master -> stem]} continue
+        if {[lindex [flop_slacks $inst] 0] < $flop_swap_slack} continue
+        replace_cell $inst ${stem}R
+        lappend swapped $inst
+    }
+    set chosen [llength $swapped]
+    for {set round 0} {$round < 3} {incr round} {
+        set kept {}
+        set back 0
+        foreach inst $swapped {
+            lassign [flop_slacks $inst] setup hold
+            if {$setup < $eco_setup_margin || $hold < $hold_margin} {
+                replace_cell $inst [string range [get_property $inst ref_name] 0 end-1]L
+                incr back
+            } else {
+                lappend kept $inst
+            }
+        }
+        set swapped $kept
+        if {$back == 0} break
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    puts "eco: [llength $swapped] flops to RVT of $chosen chosen, SS setup [slack_at SS max] ps, FF hold [slack_at FF min] ps"
+}
+
 # Port buffers
 # Placement's timing repair can leave a port on a lone buffer of its own,
 # which the port buffer step then keeps, and a later repair can take that

@@ -12,7 +12,8 @@ set cell_lefs [list \
 set corner_names {SS FF TT}
 
 # Flops and clock buffers come from LVT, the first flavour. RVT is read only
-# for the port driver of the constraints and for the tap cell.
+# for the port driver of the constraints, the tap cell and the flops that
+# the ECO step moves to RVT where they have slack.
 proc cell_libs {corner} {
     global lib_dir
     set files {}
@@ -24,7 +25,8 @@ proc cell_libs {corner} {
             $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
             $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
     }
-    lappend files $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
     return $files
 }
 

@@ -116,6 +116,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 
 # ECO on the routed database, with the top's setup margin
 set eco_setup_margin 5
+set flop_swap_slack 40
 
 # Finish. Each threshold flavour needs fillers of its own implant. The
 # register files have no drawn layout and stay empty in the GDS.

@@ -135,6 +135,7 @@ set repair_wires_over_blocks 0
 # crossing 1.7 ps later than the flow's own, so the last repair aims 5 ps
 # past the constraints.
 set eco_setup_margin 5
+set flop_swap_slack 40
 
 # Finish
 set filler_cells {
