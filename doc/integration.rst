@@ -17,7 +17,7 @@ interface.
 Outline and pins
 ----------------
 
-The block is 334.58 x 245.16 um. It routes signals on M1 to M7 and carries its power mesh on M8 and M9, so
+The block is 334.58 x 247.32 um. It routes signals on M1 to M7 and carries its power mesh on M8 and M9, so
 no chip wiring can cross it. Every signal pin sits on an edge in the middle band of the die, where the spine
 lies (from 83.16 to 162.00 um above the south edge), except the ring pins, which sit on the north edge over
 the channel between the two upper slices.
@@ -263,7 +263,7 @@ constrained, and test patterns are not part of the block.
 Sixteen copies
 --------------
 
-The sixteen copies are the same GDS and LEF and take 1.31 mm^2 (16 x 82,026 um^2). Each copy gets its own
+The sixteen copies are the same GDS and LEF and take 1.32 mm^2 (16 x 82,748 um^2). Each copy gets its own
 sample bus from its dispersion compensator, its own symbol bus to its demapper, and both clocks at its pins.
 One reset net may serve all sixteen copies.
 

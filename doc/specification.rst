@@ -608,11 +608,11 @@ Slice core                   159.30 x 79.65 um   12,688 um^2 at 2:1, 295 rows of
                                                  0.054 um
 Pin density                  16.4 per um         2,615 ports on the south edge of 159.30 um, 34% of the 49 tracks
                                                  per um of M3 and M5
-Spine height                 78.84 um            292 rows, the smallest at which no 10 um bin of the spine is
-                                                 packed above 74% (Closure record)
+Spine height                 81.00 um            300 rows, at which no 10 um bin of the gated spine is packed
+                                                 above 74% (Closure of release 1.1 record)
 Channels                     8.0 um, 4.0 um      148 sites between west and east slices, and 74 sites (13 rows,
                                                  3.51 um, north and south) at the die edges
-Die                          334.58 x 245.16 um  2 x 159.30 + 7.99 + 2 x 4.00, and 2 x 79.65 + 78.84 + 2 x 3.51
+Die                          334.58 x 247.32 um  2 x 159.30 + 7.99 + 2 x 4.00, and 2 x 79.65 + 81.00 + 2 x 3.51
 ===========================  ==================  =============================================================
 
 The routed slice stands at 66.0% utilization. At the new width each stream band has exactly the pin places
@@ -623,8 +623,10 @@ enters and its port buffers stand. The other channels have no rows and carry wir
 of the top found no overflow at 75.06 um already, with 69% of the M4 tracks used at the middle of the die
 (Top to GDS record). The spine is taller than that because placement packed some of its 10 um bins above
 the floorplan check's limit at 278 and 285 rows, with the larger top of the exchange detector and the
-seventeenth chain. At 292 rows the densest bin holds 72.8% and global routing again finds no overflow
-(Closure record).
+seventeenth chain. At 292 rows the densest bin held 72.8% and global routing again found no overflow
+(Closure record). Release 1.1's gates, strobe registers and hold padding packed ten bins of the 292-row
+spine to 74.1 to 76.1% after placement's setup repair, so the spine has 300 rows, and its densest bin holds
+73.0% (Closure of release 1.1 record).
 
 Timing budgets
 --------------
