@@ -27,7 +27,10 @@ dict for {inst pins} $macro_clock_pins {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
-# Register leaves: buffers of the trees whose nets reach a flop's clock pin
+# Register leaves: buffers of the trees whose nets reach a flop's clock pin.
+# The search stops at clock gates, because a memory hung on a leaf behind a
+# gate would be clocked only while the gate is open, as the top's pilot
+# memory was once, which its equivalence proof found.
 proc register_leaves {port} {
     set leaves {}
     set front [list [[block] findNet $port]]
@@ -42,7 +45,7 @@ proc register_leaves {port} {
                     set driver $inst
                 } elseif {[$inst findITerm SI] ne "NULL"} {
                     incr flops
-                } elseif {![[$inst getMaster] isBlock]} {
+                } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend next [$output getNet]
