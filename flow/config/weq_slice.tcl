@@ -66,7 +66,10 @@ set scan_inverter INVx2_ASAP7_75t_L
 # Placement. Clocks and the static test controls get no port buffer.
 set port_buffer BUFx2_ASAP7_75t_L
 set unbuffered_ports {core_clk ring_clk scan_en test_mode}
-set place_density 0.68
+# Without the kept repairs of global placement (below), detailed placement's
+# buffers and sizing packed 15 bins to 74.0 to 77.1% at a target of 0.68;
+# at 0.64, just above the cells' share of the rows, the densest holds 73.3%.
+set place_density 0.64
 # Placement repairs slews on wires that it still draws long. At the 100 ps
 # limit of the constraints the first timing-driven repair grew the slice's
 # cells by a fifth in buffers, and the setup repair after legalization added
