@@ -247,18 +247,21 @@ flat-timing: $(BUILD)/weq_slice/13_finish.odb $(BUILD)/weq_top/13_finish.odb
 
 # Whole sign-off of every level from a clean checkout, with the project's own
 # checks: the slice first, then the top with the slice as a hardened block.
-# The command applies the release bars, so an open item fails, and records
-# its figures in runs/signoff.csv. Every check runs even when an earlier one
+# The command records its figures in runs/signoff.csv. It refuses to record
+# in a run with the release bars, which compare every figure with that
+# record, so a release is signed by a second run (SIGNOFF_FLAGS=--release)
+# once the record is committed. Every check runs even when an earlier one
 # fails, and any failure fails make. The sign-off command's cores are pinned,
 # like the flow's threads, so that a run repeats. Each level's report and its
 # console output join the level's hand-off views.
 SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?= --record
 signoff: route base-handoff
 	status=0; \
 	for target in equiv xcheck access-check scan-shift scan-shift-negative flat-timing; do $(MAKE) $$target || status=1; done; \
 	for level in $(LEVELS); do $(PYTHON) scripts/check_floorplan.py $$level || status=1; done; \
 	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --release --record -j $(SIGNOFF_CORES) > $(HANDOFF)/$$level/signoff.txt 2>&1 \
+		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > $(HANDOFF)/$$level/signoff.txt 2>&1 \
 			|| status=1; \
 		cat $(HANDOFF)/$$level/signoff.txt; cp $(BUILD)/signoff/$$level/report.json $(HANDOFF)/$$level/ || status=1; \
 	done; \
