@@ -116,6 +116,15 @@ module weq_tap_half
   logic [FIRS/2-1:0] mirror_clk;
   logic [FIRS-1:0] group_load;
 
+  // The registers start anywhere at power-up, so the gate check waits for a first reset.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The gates also open during reset, which is how the gated registers take their reset values.
   // A mirror's step crosses the spine too late for a gate's enable, so its gate takes the far half's
   // registered flag that some accumulator of the group moved in c18. A tap can only step in c19 after
@@ -129,7 +138,8 @@ module weq_tap_half
       moving_out[k] <= |increment_moves[k*TAPS +: TAPS];
     end
 
-    mirror_gate_open: assert property (@(posedge clk) (|mirror_load[k*TAPS +: TAPS]) |-> mirror_group_open[k]);
+    mirror_gate_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      (|mirror_load[k*TAPS +: TAPS]) |-> mirror_group_open[k]);
 
     weq_clock_gate u_own_gate (
       .clk(clk),
