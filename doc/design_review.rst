@@ -326,11 +326,12 @@ checks. Where a run that covers a case has not been made yet, the last column sa
        gate.
      - medium
      - The scan shift simulation follows the clock through the gates (specification, Scan).
-     - Every chain of both gated levels must shift in the scan shift simulation, and a run with one
-       gate's test enable tied low must fail. Neither has been run on a gated level yet. The floorplan
-       and scan check already fails a gate whose test enable is not ``test_mode`` without inversion. It
-       was seen to fail on the release 1.0 slice's placed layout with two gates added and one gate's test
-       enable tied low, taken through an inverter or left open (commit 98cb806).
+     - Every chain of both gated levels shifts in the scan shift simulation (9 in the slice, 53 at the
+       top), and the run with one gate's test enable tied low fails on the slice's three chains through
+       that gate, in the ``make signoff`` run of commit f2cc751. The floorplan and scan check fails a gate
+       whose test enable is not ``test_mode`` without inversion. It was seen to fail on the release 1.0
+       slice's placed layout with two gates added and one gate's test enable tied low, taken through an
+       inverter or left open (commit 98cb806).
    * - 27
      - The slice has about 21 um2 of room in its outline. One gate and one enable flop per tap (144 of
        each) add 90 um2 (66.7%), padding the 1,152 tap crossings adds about 67 um2, and the pin bands
@@ -339,9 +340,12 @@ checks. Where a run that covers a case has not been made yet, the last column sa
      - One gate per output and input stream (16 per slice, about 4 um2), the strobe pins in the central
        strip, and the padding of the strobe crossing on the top's side.
      - The floorplan check on the gated slice (66%, and the die within 12,720 um2), flat hold at FF, and
-       the top's core chain count, all still to come on a layout built with the strobe budget. The first
-       gated slice routed at 68.0% utilization, and at 66.5% once synthesis timed the gated registers
-       with the rest (commit 48e18e9), both above 66%, so the area is not yet shown to fit.
+       the top's core chain count. The first gated slice routed at 68.0% and then 66.5% (commit 48e18e9),
+       and 66.6% once built at the production rules (commit 426e882). In the ``make signoff`` run of
+       commit f2cc751 the slice is placed at 63.0% and routes at 65.7% in its 12,688 um2 die, after its
+       placement stopped keeping the repairs of timing-driven global placement (Closure of release 1.1
+       record). Flat hold at FF holds 6.2 ps at worst, and the top's 16 core chains hold 942 to 943
+       flops.
    * - 28
      - Enable logic inside the slice would give mutants that the slice's proof cannot set aside, since
        strobe and taps are free inputs there, and that the locked bench cannot catch, since the top never

@@ -167,8 +167,10 @@ which has no clock gate. There, sign-off's power check read 293.2 mW for the tes
 typical corner, 235.7 mW of it in the four slices (58.9 mW each), and the IR analysis drew the same
 currents. Its ECO revision had the same netlist and the same power. Release 1.1 gates the tap and setting
 registers to bring the standard cells' power to at most 17.5 mW in a slice and 41.5 mW in the top's own
-cells, the goals of the sign-off limits, and leaves the memories as they are. Its power and IR drop have
-not been measured yet and will come from its own sign-off.
+cells, the goals of the sign-off limits, and leaves the memories as they are. In the ``make signoff`` run of
+commit f2cc751 the power check read 55.58 mW per slice on the same workload, 17.32 mW of it in standard
+cells, and 42.07 mW in the top's own standard cells, so the slice meets its goal and the top misses its
+goal by 0.57 mW (Sign-off of release 1.1 record).
 
 Both checks count each memory at the power of its Liberty view, and add the fixed amount that the sign-off
 configuration sets for every instance, 1.5 mW per register file and 1.0 mW per pilot memory. The views are
@@ -282,8 +284,8 @@ Open items
 * Both revisions are signed off at both levels in release 1.0. Its timing rests on typical-only memory
   views, and the top's on the slice's timing views, so it is an estimate. The command's DRC deck ran on a
   sample of 10 um windows at each level.
-* Release 1.1 is not signed off at either level. Its layouts so far are the flow's builds that the Layout
-  of the gated design and Clock tree of the gated top records describe, and its insertion delays, power
-  and IR drop are still to be measured.
+* Release 1.1 is not signed off at either level. Its ``make signoff`` run of commit f2cc751 recorded the
+  sign-off figures, and the misses that it left stand in the sign-off pending list (Sign-off of release
+  1.1 record). Its insertion delays are given in that record, not in the table above.
 * The specification's Open points section lists what remains of the design's function, among them the
   30 and 60 degree links that are still separating at the end of the short polarization cases.

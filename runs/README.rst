@@ -57,6 +57,13 @@ release 1.0 ECO    weq_top    sign-off          +17.4     0       +5.0 FF    -  
 1.0 repeat ECO     weq_top    sign-off          +17.4     0       +5.0 FF    -         0       15,509
 gated top          weq_top    end of flow       -13.4     -864
 wide clock nets    weq_top    end of flow       +6.0      0       +8.5 FF
+main build 426e88  weq_slice  GDS               +11.9     0       +7.0 FF    -         0
+no kept repairs    weq_slice  GDS               +14.0     0       +7.1 FF    -         0
+300-row spine      weq_top    GDS               -31.3     -5,696  +8.7 FF    -         0
+RVT swap           weq_top    GDS               +1.2      0       +5.0 FF    -         0
+density 0.64       weq_top    GDS               +4.4      0       +7.4 FF    -         0
+1.1 record run     weq_slice  sign-off          +8.1      0       +4.5 FF    -         0       7,867
+1.1 record run     weq_top    sign-off          +3.9      0       +7.2 FF    -         0       15,934
 =================  =========  ================  ========  ======  =========  ========  ======  ==========
 
 DRC is the router's own count at the last step reached, and in a sign-off row the markers of sign-off's
@@ -67,7 +74,9 @@ slices. The top's synthesized area leaves out the slices, which it reads as blac
 release run of commit 7c847a2, release 1.0 that of commit 67366b9, and 1.0 repeat the same run made
 again in a fresh clone of commit aa22f96, whose build inputs are those of 67366b9. The last two rows are
 release 1.1's gated top before and after the clock wire rule of commit 426e882, and a blank cell there is a
-figure that the commit does not give. Their hold is at the production rules' 10 ps of uncertainty.
+figure that the commit does not give. Their hold is at the production rules' 10 ps of uncertainty. The
+rows from main build 426e88 on are the builds and the ``make signoff`` run of the Closure of release 1.1
+and Sign-off of release 1.1 records (commits 426e882, c3094e1, 453a988 and f2cc751).
 
 =============================  ====================================================================
 Record                         What it decided
@@ -110,6 +119,11 @@ Record                         What it decided
                                gates on the registered moving flag
 ``top_clock_tree.rst``         the gated top's clock buffers in their rows' orientation, repeaters off
                                the slices, and clock nets over 60 um at double width and spacing
+``release11_closure.rst``      the top's 300-row spine, the slice's placement without kept repairs
+                               at 0.64 density, the router violation cleared with its neighbours, the
+                               memory clock kept off gated leaves, and the RVT flops
+``release11_signoff.rst``      the record run of release 1.1: both levels fail sign-off on slew, the
+                               top on its power goal, and the gate-level runs on an assertion
 =============================  ====================================================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by

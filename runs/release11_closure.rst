@@ -151,7 +151,35 @@ Router violations      0                  0
 Densest 10 um bin      -                  73.0%
 =====================  =================  =================
 
-The release run rebuilt the same commit from an empty build folder.
+The run of ``make signoff`` on commit 453a988 rebuilt the same figures from an empty build folder, and
+then showed three faults that the flow's reports do not:
+
+* The top's equivalence proof failed. The pilot Y memory's clock pin hung on a copy of a leaf buffer
+  behind the clock gate of the east half's tap group 7, so the memory would be clocked only while that
+  gate was open::
+
+      Found difference for PO: u_carrier.u_pilot_y.u_ram.clk (index 0)
+      diagnosis: suspect: u_tap_accum.u_east.g_group[7].u_own_gate.u_cell (ICGx8DC_ASAP7_75t_L) net
+      _020166_, should be the golden's _262_
+
+  The tree step gives each memory the nearest leaf buffer that reaches a flop, and its search went
+  through the clock gates. It now stops at them (commit 6359ea1). The builds of commit 426e882 had taken
+  a free leaf by chance.
+* The slice's floorplan check failed on 15 bins of 74.0 to 77.1% after detailed placement. Without the
+  kept repairs of global placement, the repairs of detailed placement packed the bins against the
+  target density of 0.68. At 0.64, just above the cells' share of the rows, the densest bin holds 73.3%
+  (commit 703c44c).
+* Flat timing at SS missed by 3.6 ps through ``u_slice3``, against the top's own +1.2 ps on the slice's
+  timing view.
+
+The sign-off command itself stopped with ``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``, because ``make signoff`` asked for ``--release`` and ``--record``
+in one run. ``make signoff`` now records, and a release is signed by a second run with
+``SIGNOFF_FLAGS=--release`` once the record is committed.
+
+With both fixes the slice routes at 65.7% with +6.3 ps of setup at SS, and the top at +4.4 ps of setup,
++7.4 ps of hold at FF, no router violation and its densest bin at 73.2%. The run of ``make signoff`` on
+commit f2cc751 gives the sign-off figures (Releases table of the README).
 
 Not checked
 -----------

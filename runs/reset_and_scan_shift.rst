@@ -50,6 +50,26 @@ Of the 39,949 flops of the top, every one is on a chain. Placement repair left 1
 slice chain and up to 1 on each top chain, and the stitching's end inverter makes every chain upright.
 The whole target took 30 s, writing the netlists included.
 
+Release 1.1 gates the tap and setting registers, and the script now follows each flop's clock through the
+clock gates. A gate passes the clock in shift only if its test enable comes from ``test_mode``, which the
+run holds at 1. In the ``make signoff`` run of commit f2cc751 both gated placed levels passed:
+
+=========  ======  =========================================  ===============================  =======
+Level      Chains  Flops per chain                            Gated flops                      Time
+=========  ======  =========================================  ===============================  =======
+weq_slice  9       8 core of 800 to 801, ring of 100          1,200 behind 17 gates, on the 8  5 s
+                                                              core chains
+weq_top    53      36 slice chains as above, 16 core of 942   up to 347 per core chain         19 s
+                   to 943, ring of 109
+=========  ======  =========================================  ===============================  =======
+
+The negative run of the same target ties the test enable of the slice's gate ``g_tap_group[0]`` low in a
+copy of the netlist, and the three chains through that gate fail as they must::
+
+    scan_shift weq_slice: chain 0: clock gate \g_tap_group[0].u_gate.u_cell is not opened by test_mode, its test enable SE is tied to 1'b0
+    scan_shift weq_slice: ERROR: build/checks/scan_shift/negative/scan_shift_tb.sv:125: chain 1: FAIL, 801 flops, 0 bits matched, 129 mismatched, 0 known before the chain was full
+    scan-shift-negative: PASS, the bad netlist fails
+
 Seen failing on bad inputs
 --------------------------
 
