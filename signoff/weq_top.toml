@@ -110,3 +110,11 @@ top = "weq_gating_tb"
 files = ["tb/weq_tb_pkg.sv", "tests/weq_gating_tb.sv"]
 plusargs = ["+test=tap_groups", "+test=core_reset"]
 timescale = "1ns/1ps"
+
+# Bench of ring writes that meet a core reset at every stop, from one ring
+# cycle before the fall of core_rst_n to 4.5 after it
+[[extra_bench]]
+top = "weq_reset_entry_tb"
+files = ["tb/weq_tb_pkg.sv", "tests/weq_reset_entry_tb.sv"]
+plusargs = ["+test=reset_entry"]
+timescale = "1ns/1ps"

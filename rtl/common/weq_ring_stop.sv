@@ -3,8 +3,9 @@
 // Every frame passes through one register. A request whose hop count is zero belongs to this stop and
 // starts a four-phase request and acknowledge handshake into the core domain, whose logic answers with
 // core_done. A write is acknowledged on the ring at once, and a read frees its slot and returns its
-// response in a later idle slot. Each side sees the other's reset through a synchronizer, so a core reset
-// cancels the transfer in flight and a ring reset leaves the core side to finish and return to idle.
+// response in a later idle slot. Each side sees the other's reset through a synchronizer. The stop puts the
+// logic behind it into reset only after its ring side has seen a core reset and the last write that it
+// acknowledged has been performed, and a ring reset leaves the core side to finish and return to idle.
 module weq_ring_stop
   import weq_pkg::*;
 (
@@ -12,6 +13,7 @@ module weq_ring_stop
   input  logic              ring_rst_n,
   input  logic              core_clk,
   input  logic              core_rst_n,
+  output logic              core_logic_rst_n,
 
   input  logic              ring_in_valid,
   input  logic [RING_W-1:0] ring_in_data,
@@ -31,6 +33,30 @@ module weq_ring_stop
   localparam logic [1:0] CMD_READ = 2'd2;
   localparam logic [1:0] CMD_RESPONSE = 2'd3;
   localparam logic [2:0] HOP_LAST = 3'd7;
+
+  // Reset of the logic behind the stop
+  // The ring side sees the core reset up to three ring cycles late (44 core cycles), and accepts and
+  // acknowledges writes until then. The core side and the registers and memories behind it therefore
+  // enter reset LOGIC_DELAY core cycles after the stop's own core reset, once that last write has been
+  // performed. They leave reset with it. The stretch of the core reset at the top keeps it low for at
+  // least 64 cycles, so the delayed reset still lasts a few cycles.
+  localparam logic [5:0] LOGIC_DELAY = 6'd60;
+
+  logic [5:0] logic_delay_count;
+  logic logic_delay_done;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      logic_delay_count <= 6'd0;
+      logic_delay_done <= 1'b0;
+    end else if (logic_delay_count != LOGIC_DELAY) begin
+      logic_delay_count <= logic_delay_count + 6'd1;
+    end else begin
+      logic_delay_done <= 1'b1;
+    end
+  end
+
+  assign core_logic_rst_n = core_rst_n | ~logic_delay_done;
 
   // frame fields
   logic [1:0] in_cmd;
@@ -191,7 +217,7 @@ module weq_ring_stop
   assign start = armed & ring_up & request_seen & ~core_req & ~ack;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_logic_rst_n) begin
       armed <= 1'b0;
     end else if (!ring_up) begin
       armed <= 1'b0;
@@ -203,7 +229,7 @@ module weq_ring_stop
   // An access that a ring reset interrupts raises the acknowledge at once and keeps it until the core
   // logic finishes, so the ring side stays busy instead of reading it as the answer to a new request.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_logic_rst_n) begin
       core_req <= 1'b0;
       ack <= 1'b0;
     end else if (start) begin
@@ -238,7 +264,7 @@ module weq_ring_stop
   bit ring_reset_seen = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_logic_rst_n) begin
       core_reset_seen <= 1'b1;
     end
   end
@@ -249,7 +275,7 @@ module weq_ring_stop
     end
   end
 
-  core_done_in_access: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_reset_seen)
+  core_done_in_access: assert property (@(posedge core_clk) disable iff (!core_logic_rst_n || !core_reset_seen)
     core_done |-> core_req);
   request_fields_stable: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !ring_reset_seen)
     request & $past(request) |-> $stable(held_we) & $stable(held_addr) & $stable(held_data));

@@ -195,12 +195,14 @@ module weq_slice
   logic [31:0] core_wdata;
   logic        core_done;
   logic [31:0] core_rdata;
+  logic        regs_reset_n;
 
   weq_ring_stop u_ring_stop (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_reset_n),
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
+    .core_logic_rst_n(regs_reset_n),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),
@@ -215,7 +217,7 @@ module weq_slice
 
   weq_slice_regs u_regs (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (regs_reset_n),
     .test_mode     (test_mode),
     .core_req      (core_req),
     .core_we       (core_we),

@@ -11,6 +11,7 @@ module weq_carrier
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               access_rst_n,
 
   input  logic               slot_valid,
   input  logic               slot_sof,
@@ -71,7 +72,7 @@ module weq_carrier
 
   weq_pilot_ram u_pilot_x (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(access_rst_n),
     .read_en(hit_3),
     .read_addr(number_3[9:2]),
     .read_data(word_x),
@@ -85,7 +86,7 @@ module weq_carrier
 
   weq_pilot_ram u_pilot_y (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(access_rst_n),
     .read_en(hit_3),
     .read_addr(number_3[9:2]),
     .read_data(word_y),

@@ -303,6 +303,9 @@ module weq_top
     .tap_strobe_east(tap_strobe_east)
   );
 
+  // Registers and pilot access behind the top stop, whose reset follows the stop's
+  logic regs_rst_n;
+
   // Carrier recovery
   logic cfg_cr_en;
   logic cfg_detect;
@@ -326,6 +329,7 @@ module weq_top
   weq_carrier u_carrier (
     .clk(core_clk),
     .rst_n(core_rst_n_top),
+    .access_rst_n(regs_rst_n),
     .slot_valid(slot_valid[1]),
     .slot_sof(slot_sof[1]),
     .z(z_edge),
@@ -366,6 +370,7 @@ module weq_top
     .ring_rst_n(ring_rst_n_top),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n_top),
+    .core_logic_rst_n(regs_rst_n),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_top_valid),
@@ -380,7 +385,7 @@ module weq_top
 
   weq_top_regs u_top_regs (
     .clk(core_clk),
-    .rst_n(core_rst_n_top),
+    .rst_n(regs_rst_n),
     .test_mode(test_mode),
     .core_req(core_req),
     .core_we(core_we),
