@@ -445,7 +445,7 @@ read_constraints_again
 # Repair
 # The port buffers stay, but their nets may take repeaters.
 unset_dont_touch [get_cells port_buffer_*]
-repair_design
+repair_design_rules
 set_dont_touch [get_cells port_buffer_*]
 repair_timing -setup {*}$setup_repair_options -setup_margin $setup_margin
 repair_hold $hold_margin

@@ -53,6 +53,30 @@ proc dbu {microns} {
     return [expr {round($microns * [[block] getDefUnits])}]
 }
 
+# Design rules with the test controls free
+# The mode constraints hold scan_en and test_mode constant, and a constant
+# net has no edge for the repair to see, while sign-off still checks its
+# slew. Their trees are repaired like any other net.
+proc free_test_controls {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+proc hold_test_controls {} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+proc repair_design_rules {} {
+    free_test_controls
+    repair_design
+    hold_test_controls
+}
+
+proc report_electrical {file} {
+    free_test_controls
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    hold_test_controls
+}
+
 # Worst paths and totals of a step, for the run record
 proc report_step {name} {
     set report $::build_dir/reports/$name
@@ -62,7 +86,7 @@ proc report_step {name} {
     report_checks -path_delay max -group_path_count $::report_paths -sort_by_slack -format end > $report/setup_ends.rpt
     report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $report/setup_paths.rpt
     report_design_area > $report/area.rpt
-    report_check_types -max_slew -max_capacitance -violators > $report/electrical.rpt
+    report_electrical $report/electrical.rpt
     check_setup -verbose > $report/check_setup.rpt
 
     # Threshold flavours of the standard cells

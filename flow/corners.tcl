@@ -88,8 +88,10 @@ proc report_corners {name} {
         report_clock_latency -scenes $corner > $report/latency_$corner.rpt
         puts "$name: $corner setup [slack_at $corner max] ps, hold [slack_at $corner min] ps"
     }
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/electrical.rpt
+    report_electrical $report/electrical.rpt
+    free_test_controls
     report_check_types -max_slew -max_count 5 > $report/slew.rpt
+    hold_test_controls
 
     # Hold buffers, which the repair names hold*, and utilization
     set cell_area 0.0

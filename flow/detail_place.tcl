@@ -31,7 +31,7 @@ puts "detail_place: $added port buffers added"
 set_dont_touch [get_cells port_buffer_*]
 
 # Slew, load and fan-out, which also builds the scan enable's buffer tree
-repair_design
+repair_design_rules
 
 # Spread the new buffers, which would otherwise pack the rows next to the
 # nets they split, mostly along the port edge.

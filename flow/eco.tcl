@@ -24,7 +24,9 @@ check_placement
 # are most of the standard cells' power. A flop whose data input and output
 # both keep this much setup slack at SS takes the RVT cell of the same size
 # and pins, which needs no new route. Flops whose own checks then miss the
-# margins go back, with the scan enable free so that shift hold counts too.
+# margins go back, with the scan enable free so that shift hold counts too,
+# and so do flops whose weaker output leaves a pin of its net over the slew
+# limit.
 proc flop_slacks {inst} {
     set setup 1e6
     set hold 1e6
@@ -46,6 +48,22 @@ proc flop_slacks {inst} {
     return [list $setup $hold]
 }
 
+proc output_slew {inst} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin direction] ne "output"} continue
+        foreach net [get_nets -quiet -of_objects $pin] {
+            foreach load [get_pins -of_objects $net] {
+                set slew [get_property $load slew_max]
+                if {$slew ne "" && $slew > $worst} {
+                    set worst $slew
+                }
+            }
+        }
+    }
+    return $worst
+}
+
 if {[info exists flop_swap_slack]} {
     unset_case_analysis [get_ports scan_en]
     set swapped {}
@@ -62,7 +80,7 @@ if {[info exists flop_swap_slack]} {
         set back 0
         foreach inst $swapped {
             lassign [flop_slacks $inst] setup hold
-            if {$setup < $eco_setup_margin || $hold < $hold_margin} {
+            if {$setup < $eco_setup_margin || $hold < $hold_margin || [output_slew $inst] > $flow_max_slew} {
                 replace_cell $inst [string range [get_property $inst ref_name] 0 end-1]L
                 incr back
             } else {

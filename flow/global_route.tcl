@@ -17,7 +17,7 @@ global_route -congestion_report_file $report/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_dont_touch [get_cells port_buffer_*]
-repair_design
+repair_design_rules
 set_dont_touch [get_cells port_buffer_*]
 repair_timing -setup {*}$setup_repair_options -setup_margin $setup_margin
 repair_hold $hold_margin
