@@ -9,7 +9,10 @@ estimate_parasitics -placement
 # Port buffers
 # Every port that switches gets a buffer of its own beside its pin, so that
 # its outside load or drive meets one known cell over a short wire. A port
-# that already drives, or is driven by, a lone buffer keeps it.
+# that already drives, or is driven by, a lone buffer keeps it. An output's
+# buffer drives the port alone: a scan output shares its net with the last
+# flop's functional loads, and a buffer after that flop put the chain's
+# outside load on a functional path.
 proc is_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]
 }
@@ -22,7 +25,12 @@ foreach bterm [[block] getBTerms] {
     if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -location $location \
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set target [list -load_pins [get_ports [$bterm getName]]]
+    } else {
+        set target [list -net [get_nets [$net getName]]]
+    }
+    insert_buffer {*}$target -buffer_cell $port_buffer -location $location \
         -buffer_name port_buffer_$added -net_name port_net_$added
     incr added
 }

@@ -139,7 +139,12 @@ if {[llength $bare] > 0} {
         set box [[lindex [$bterm getBPins] 0] getBBox]
         set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
             [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-        insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -location $location \
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set target [list -load_pins [get_ports [$bterm getName]]]
+        } else {
+            set target [list -net [get_nets [$net getName]]]
+        }
+        insert_buffer {*}$target -buffer_cell $port_buffer -location $location \
             -buffer_name port_buffer_eco_$index -net_name port_net_eco_$index
         incr index
     }
