@@ -76,17 +76,21 @@ Pin              Edge       Requirement
                             four slices and the spine's registers.
 ``ring_clk``     north      10 ns (100 MHz), asynchronous to ``core_clk``, 5 ns in shift mode
 ``core_rst_n``   west       active low, synchronized in the ``core_clk`` domain and stretched to at least
-                            64 core cycles. The core leaves reset 67 core cycles after the pin rises, or
-                            after a shorter pulse began.
-``ring_rst_n``   north      active low, synchronized in the ``ring_clk`` domain. The ring stops leave reset
-                            7 ring cycles after the pin rises.
+                            64 core cycles. The first input cycle that the core accepts is the one sampled
+                            at the 68th rising ``core_clk`` edge after the pin rises, whatever the pulse
+                            length (one edge later if the synchronizer misses the first edge).
+``ring_rst_n``   north      active low, synchronized in the ``ring_clk`` domain. The first frame that the
+                            stops take is the one sampled at the 8th rising ``ring_clk`` edge after the pin
+                            rises (one edge later if the synchronizer misses the first edge).
 ===============  =========  ===========================================================================
 
 Every reset inside the block is synchronous, because ASAP7's scan flops have no asynchronous reset. Each
 reset pin is sampled by its own clock through a two-stage synchronizer. Its clock must therefore run while
 the reset is low, and a reset pulse must span at least two rising edges of its clock to be seen for
 certain. The outputs reach their reset state only after that, for example ``sym_valid`` falls within 8 core
-cycles of ``core_rst_n`` falling. Either reset may be applied alone, and the specification's Resets section
+cycles of ``core_rst_n`` falling. The registers and pilot memory ports behind the ring stops enter reset 60
+core cycles later than the data path, so that every write that a stop acknowledged before it saw the reset
+is performed first. Either reset may be applied alone, and the specification's Resets section
 says what each one does to the other domain.
 
 Skew is held within 60 ps inside a slice and 120 ps across the hierarchy.

@@ -24,9 +24,11 @@ smp_sof             in     1           core_clk   first input cycle of a frame, 
 smp_xi, smp_xq,     in     48 each     core_clk   eight 6-bit samples per stream, sample s at [s*6 +: 6], oldest
 smp_yi, smp_yq                                    in the low bits
 sym_valid           out    1           core_clk   the output cycle holds four symbols
-sym_sof             out    1           core_clk   symbol 0 of a frame sits in slice 0 of this cycle
+sym_sof             out    1           core_clk   symbol 0 of a frame sits in slice 0 of this cycle; 0 while
+                                                  sym_valid = 0
 sym_xi, sym_xq,     out    32 each     core_clk   soft symbol z of slice k at [k*8 +: 8], slice k carrying
-sym_yi, sym_yq                                    symbol 4n + k; held while sym_valid = 0; the X and Y lanes
+sym_yi, sym_yq                                    symbol 4n + k; held while sym_valid = 0, except within 8
+                                                  core cycles of core_rst_n falling; the X and Y lanes
                                                   exchanged while STATUS bit 1 is set
 ring_in_valid       in     1           ring_clk   a ring frame arrives
 ring_in_data        in     48          ring_clk   ring frame
@@ -146,8 +148,10 @@ passes every stop and leaves with its hop reduced by 5, unanswered.
 A stop holds at most one core transfer. An accepted request starts a four-phase request and acknowledge
 handshake into the core domain, the core performs the access and acknowledges, and for a read it returns
 the data. The idle state of the handshake is the reset state of both sides, and each side sees the other's
-reset through a synchronizer. The write ack leaves when the write is accepted, not when it is performed. A
-read response waits for an idle slot, so a ring with no idle slots delays it.
+reset through a synchronizer. The write ack leaves when the write is accepted, before the core performs it.
+A read is outstanding until its response has left the stop, and a read response waits for an idle slot, so
+a ring with no idle slots delays it. A stop accepts again within 8 ring cycles of accepting a write or of
+its read response leaving, unless a pilot access is held.
 
 The host repeats a refused request. Since a stop refuses while its transfer is outstanding, a read that is
 accepted after a write to the same stop returns the written value.
@@ -167,8 +171,9 @@ Address            Name        Access  Reset        Fields
                                                     [7:4] MU, signed step exponent from -4 (largest step) to
                                                     7, a write of -8 to -5 is clamped to -4,
                                                     [8] CR enable, [9] exchange detection enable
-0x301              PILOT       rw      32           [6:0] pilot period P, a write outside 8 to 64 is clamped
-                                                    to that range; takes effect at the next frame start
+0x301              PILOT       rw      32           [6:0] pilot period P; a field value outside 8 to 64 is
+                                                    clamped to that range; takes effect at the next frame
+                                                    start
 0x302              CRGAIN      rw      0x0A01       [3:0] KP, [11:8] KI, the shifts of pe << 16 for the
                                                     correction and the frequency step; takes effect at the
                                                     next pilot's loop update, in mid-frame
@@ -212,7 +217,8 @@ Address  Name        Access  Reset     Fields
 0x000    R2_CMA      rw      3015      [15:0] CMA radius, unsigned
 0x001    R_MMA       rw      2053      [15:0] MMA radius, unsigned
 0x002    ERR_SHIFT   rw      0x0ABB    [3:0] CMA, [7:4] RDE, [11:8] MMA, [15:12] DD error shift
-0x003    SYM_COUNT   ro      0         valid symbols seen by this slice since core reset, wrapping
+0x003    SYM_COUNT   ro      0         [31:0] valid symbols seen by this slice since core reset,
+                                       wrapping at 2^32
 other    none        none              write ignored (acked), read returns 0
 =======  ==========  ======  ========  ============================================================
 
@@ -239,9 +245,11 @@ No port accepts a transfer while the logic behind it is in reset.
 Condition                   Ports
 ==========================  ====================================================================================
 core reset active           ``smp_valid`` ignored, ``sym_valid`` = 0, every ring request to a core register or
-                            pilot memory refused; the ring itself keeps running
-ring reset active           ``ring_out_valid`` = 0, ``ring_in`` ignored, frames in flight dropped; the sample
-                            and symbol buses keep running
+                            pilot memory refused from 4 ring cycles after ``core_rst_n`` falls (a stop that
+                            accepts a write before then performs it); the ring itself keeps running
+ring reset active           ``ring_out_valid`` falls, and ``ring_in`` is ignored, within 7 ring cycles of
+                            ``ring_rst_n`` falling; frames in flight dropped; the sample and symbol buses keep
+                            running
 ==========================  ====================================================================================
 
 The synchronized core reset is stretched to at least 64 core cycles, so a short pulse at ``core_rst_n`` still
@@ -269,26 +277,33 @@ two reads of the same address by two frames  the first is accepted and the secon
                                              outstanding; reads accepted one after the other each return the
                                              value when the core performed them, which for taps, STATUS, FREQ
                                              and SYM_COUNT may differ
-tap read and the same cycle's update         the read returns the tap and accumulator of one cycle, before or
-                                             after that update, never a mix
+tap read and the same cycle's update         the read returns A and the tap register as they stand in one
+                                             cycle. The tap register takes the rounding of A one cycle after
+                                             A moves, so a read can show A after an update with the tap from
+                                             before it
 CTRL write that clears bit 8 or 9 and a      the toggle takes place. STATUS bit 1 changes at the edge that
 toggle of the exchange state at the edge     performs the write and keeps the new value while detection is
 that performs the write                      off. A toggle due at a later edge is lost with the window that
                                              the write clears. The host reads STATUS bit 1 after the write
                                              to learn the value that it froze.
-request while its core domain is in reset    refused
+request while its core domain is in reset    refused once the stop has seen the reset, from 4 ring cycles
+                                             after ``core_rst_n`` falls at the latest
 frame at ``ring_in`` while the ring is in    ignored, no response
 reset
 request in the first ring cycle after the    accepted (by the top stop, or passed on toward its stop)
 ring reset ends
-request in the first cycle after the core    accepted
-reset ends
+request in the first cycle after the core    refused until the stop's synchronizer has seen the end of the
+reset ends                                   reset, at most 3 ring cycles after the core leaves reset, then
+                                             accepted
 ``smp_valid`` in the first core cycle after  accepted, as the first input cycle after reset (its own window
 the core reset ends                          slot is invalid, and the next valid input emits its window)
-core reset while a read is outstanding       the read is cancelled and posts no response; the host repeats it
-core reset while a write is outstanding      the write is lost if the core had not yet performed it (its ack
-                                             has already left); the host rewrites the settings after a core
-                                             reset in any case
+core reset while a read is outstanding       the stop posts a refused response (refused = 1, the read's
+                                             address and data as received), or the data read if the core
+                                             answered first; the host repeats a refused read
+core reset while a write is outstanding      the write is performed, since the registers and pilot memory
+                                             ports behind the stop enter reset only after it; the reset then
+                                             returns the registers to their reset values, and a pilot word
+                                             keeps the written value
 ring reset while a transfer is outstanding   a write may or may not be performed, a read posts no response
 writes to different stops                    independent, each stop in its own order
 ===========================================  ===================================================================

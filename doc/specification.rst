@@ -463,8 +463,9 @@ Symbol output
 Every valid window slot gives ``sym_valid`` = 1, ``sym_sof`` = the slot's sof flag, ``sym_xi[k*8 +: 8]`` = zXI
 of slice k, and likewise ``sym_xq``, ``sym_yi`` and ``sym_yq``. While the exchange state is 1 (see Exchanged
 polarizations), ``sym_xi`` and ``sym_xq`` carry zYI and zYQ, and ``sym_yi`` and ``sym_yq`` carry zXI and zXQ.
-Invalid slots give ``sym_valid`` = 0, with the data held. The latency from the sample bus to the symbol bus is fixed, so gaps in ``smp_valid`` appear
-as the same gaps in ``sym_valid``. A window needs the input cycle after its aligned cycle, so the symbols of
+Invalid slots give ``sym_valid`` = 0 and ``sym_sof`` = 0. The data is held, except within 8 core cycles of
+``core_rst_n`` falling. The latency from the sample bus to the symbol bus is fixed, so gaps in ``smp_valid``
+appear as the same gaps in ``sym_valid``. A window needs the input cycle after its aligned cycle, so the symbols of
 the last valid input cycle leave only when the next valid input arrives.
 
 Configuration
@@ -515,20 +516,31 @@ Resets
 in their own domain. ASAP7's scan flops have no asynchronous reset, so every reset inside the design is
 synchronous. The top synchronizes both resets once and sends them to the slices as registered signals, so a
 slice's reset inputs are synchronous to its clocks. The synchronized core reset is stretched to at least 64
-core cycles before use, so that every ring stop sees a core reset however short it was at the pin, and
-cancels an outstanding transfer. The synchronized ring reset is likewise stretched to at least 4 ring cycles,
-so that a core access interrupted by a ring reset is seen to finish before the stop takes a new request.
-The core leaves reset 67 core cycles after ``core_rst_n`` rises (or after a shorter pulse began), and the
-ring stops leave reset 7 ring cycles after ``ring_rst_n`` rises.
+core cycles before use, so that every ring stop sees a core reset however short it was at the pin. The
+synchronized ring reset is likewise stretched to at least 4 ring cycles, so that a core access interrupted by
+a ring reset is seen to finish before the stop takes a new request. The first input cycle that the core
+accepts is the one sampled at the 68th rising ``core_clk`` edge after ``core_rst_n`` rises, whatever the pulse
+length (one edge later if the synchronizer misses the first edge). The first frame that the stops take is the
+one sampled at the 8th rising ``ring_clk`` edge after ``ring_rst_n`` rises (one edge later if the synchronizer
+misses the first edge).
+
+A stop sees its core reset through a two-flop ``ring_clk`` synchronizer, up to 3 ring cycles after the reset
+reaches it, and until then it accepts and acknowledges writes as usual. The registers and pilot memory
+ports behind each stop, and the core side of the stop, therefore enter reset 60 core cycles after the rest
+of the core, when the last write that the stop acknowledged has been performed. They leave reset with the
+rest of the core. The data path keeps its own entry, so ``sym_valid`` still falls within 8 core cycles of
+``core_rst_n`` falling. Every request that reaches its stop 4 ring cycles or more after ``core_rst_n`` falls
+is refused.
 
 Core reset alone. Every core register returns to its reset value: CTRL, PILOT and CRGAIN at the top,
 R2_CMA, R_MMA and ERR_SHIFT in each slice, the accumulators to the reset spikes, F, PB, C and the exchange
 state to 0, the history to zero, and the frame, pilot and symbol counters to 0. The pilot memories keep their contents.
 Pipeline contents are lost, pending tap updates and pilot corrections are dropped, and the first window
 after the reset is invalid. While the core reset is active, ``smp_valid`` is ignored, ``sym_valid`` is 0 and
-every ring access to a core register is refused. The ring keeps running. A transfer that a stop held for the
-core is cancelled: a read returns a refused response, and a write that the core had not yet performed is
-lost (its acknowledgement has already left) and is never replayed. The core regains its settings when the host rewrites CTRL, PILOT, CRGAIN,
+every ring access to a core register is refused. The ring keeps running. A write that a stop acknowledged
+has been performed, so a register takes its reset value afterwards and a pilot word keeps the written
+value. A read cut by the reset returns a refused response, or the data read if the core answered first, and
+the host repeats a refused read. The core regains its settings when the host rewrites CTRL, PILOT, CRGAIN,
 the slice registers and any taps that it wants other than the spikes. The pilot sequences need not be
 written again.
 
