@@ -403,3 +403,38 @@ The reviewer of the release 1.1 plan found these sound: gating can only lower th
 give zero gradients so that gaps keep the gates shut, a ring reset alone touches no core register, and the
 functional constraints hold ``test_mode`` at 0. The locked limits had no power goal when the plan was read,
 and the goals now stand in them.
+
+Ring stops at a core reset
+--------------------------
+
+Case 30 is a change to the ring stops made after release 1.1's first layouts. Like case 29 it has not been
+reviewed by anyone who had no part in it, so its row gives the design's own failing case and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 30
+     - A host writes a pilot word at the top stop, and ``core_rst_n`` falls 1.3 ring cycles before the
+       frame reaches the stop. The stop sees its core reset only through two ``ring_clk`` flops, so it
+       still accepts and acknowledges the write, while its core side and the registers and pilot memory
+       port behind it are already in reset. The write is never performed, and after the reset the word
+       reads its old value although the host holds an ack. Every stop, at the top and in the slices,
+       acknowledged such writes up to about 2.3 ring cycles after the fall.
+     - high
+     - The core side of each stop, and the registers and pilot memory ports behind it, enter reset 60 core
+       cycles after the stop's own core reset, which covers the stop's synchronizer at the ring clock and
+       the last write that it acknowledged. The data path keeps its entry, and both leave reset together.
+       A stop whose write ack waits until the write is performed would refuse earlier, but the locked
+       ring reset run needs the ack of a pilot write while pilot reads hold the write back, so the ack
+       stays at once. A stop can therefore still acknowledge a write that reaches it up to about 3.4 ring
+       cycles after ``core_rst_n`` falls, and it performs every such write.
+     - The reset entry bench (``weq_reset_entry_tb``), which writes to each stop from one ring cycle before
+       the fall to 4.5 after it. It fails on the stop of commit cba1137 with 29 errors, every one a pilot
+       word whose acknowledged write was not performed, and passes on the mended RTL (Ring stop reset entry
+       record).
