@@ -918,6 +918,14 @@ that writes PILOT or CRGAIN does so before its first frame.
 Not checked by the model: the ring's frame timing, the handshake, refusals and resets other than a whole core
 reset. The interface document gives these outcomes, and the testbench checks them.
 
+Beside the testbench, three benches of our own run in the mutant and coverage checks. The gating bench
+(``tests/weq_gating_tb.sv``) and the slice strobe bench (``tests/weq_slice_strobe_tb.sv``) check the tap
+strobes and clock gates. The reset entry bench (``tests/weq_reset_entry_tb.sv``) sends a write to each of
+the five stops so that it reaches the stop from one ring cycle before the fall of ``core_rst_n`` to 4.5
+ring cycles after it. A write that reaches its stop 4 ring cycles or more after the fall must be refused,
+and a pilot word must read back the new value if its write was acknowledged and the old one if it was
+refused.
+
 The sign-off command judges timing, electrical rules, the layout and the function. The project's own checks
 cover the targets that it does not measure. Each check below that can fail was seen to fail on a bad input
 before it was trusted.
