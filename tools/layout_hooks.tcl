@@ -35,10 +35,18 @@ proc route_violations {report} {
 
 # Repair on extracted wires after detailed routing
 # The tool's command repairs, routes and extracts again in rounds, and
-# undoes a round that made timing worse.
-proc repair_after_routing {setup_margin hold_margin repair_options route_options} {
+# undoes a round that made timing worse. With every_gain set, it also
+# routes rounds of small gain and, at the end of a narrow miss, shortens late
+# nets and moves the clocks of late registers: at the top's ECO step it
+# otherwise stopped 1.3 ps short, with its second round counted as too small
+# a gain.
+proc repair_after_routing {setup_margin hold_margin repair_options route_options {every_gain 0}} {
     set_extraction_rules_file $::rcx_rules
+    set more {}
+    if {$every_gain} {
+        lappend more -all_gains
+    }
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $::rcx_rules] -repair_args $repair_options \
-        -route_args $route_options
+        -route_args $route_options {*}$more
 }
