@@ -13,8 +13,9 @@ puts "eco: before, SS setup [slack_at SS max] ps, FF hold [slack_at FF min] ps"
 # Timing on extracted wires, with hold as in repair_hold
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
+set every_gain [expr {[info exists eco_every_gain] && $eco_every_gain}]
 repair_after_routing $eco_setup_margin $hold_margin $setup_repair_options \
-    [concat $route_options -output_drc $report/drc_repair.rpt]
+    [concat $route_options -output_drc $report/drc_repair.rpt] $every_gain
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 check_placement
@@ -64,13 +65,55 @@ proc output_slew {inst} {
     return $worst
 }
 
+# A flop that launches onto an output port, directly or through buffers and
+# inverters, keeps LVT where flop_swap_keeps_outputs is set. The slice's
+# output slack is measured against its budget, while the top's paths behind
+# those ports take more than the budget leaves them.
+proc drives_output {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    if {$depth == 0} {
+        return 0
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[$load getInst] getMaster]
+        if {![regexp {^(BUF|HB|INV)} [$master getName]]} continue
+        foreach out [[$load getInst] getITerms] {
+            if {[$out isOutputSignal] && [drives_output $out [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc launches_output {name} {
+    foreach iterm [[[block] findInst $name] getITerms] {
+        if {[$iterm isOutputSignal] && [drives_output $iterm 4]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 if {[info exists flop_swap_slack]} {
     unset_case_analysis [get_ports scan_en]
     set swapped {}
+    set kept_for_ports 0
     foreach inst [get_cells -hierarchical *] {
         set master [get_property $inst ref_name]
         if {![regexp {^(SDFHx\d_ASAP7_75t_)L$} $master -> stem]} continue
         if {[lindex [flop_slacks $inst] 0] < $flop_swap_slack} continue
+        if {[info exists flop_swap_keeps_outputs] && [launches_output [get_full_name $inst]]} {
+            incr kept_for_ports
+            continue
+        }
         replace_cell $inst ${stem}R
         lappend swapped $inst
     }
@@ -91,7 +134,75 @@ if {[info exists flop_swap_slack]} {
         if {$back == 0} break
     }
     set_case_analysis 0 [get_ports scan_en]
-    puts "eco: [llength $swapped] flops to RVT of $chosen chosen, SS setup [slack_at SS max] ps, FF hold [slack_at FF min] ps"
+    puts "eco: [llength $swapped] flops to RVT of $chosen chosen, $kept_for_ports kept for their output ports, SS setup [slack_at SS max] ps, FF hold [slack_at FF min] ps"
+}
+
+# Changed cells take a legal place while every other cell stays where it is,
+# and only their nets are routed again. The caller starts the incremental
+# global route before it changes anything.
+proc settle_and_route {changed drc_report} {
+    set keep {}
+    foreach name $changed {
+        dict set keep $name 1
+    }
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {![dict exists $keep [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach name $changed {
+        foreach iterm [[[block] findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental -congestion_report_file $::report/congestion.rpt
+    detailed_route {*}$::route_options -output_drc $drc_report
+    check_placement
+}
+
+# Clock drivers over the slew limit
+# Halfway to the mean of its loads, a long clock net's repeater can still be
+# some 100 um from one load: the slices' centre buffer saw 106 ps edges at
+# sign-off. The driver of a clock net with a pin over the flow's limit takes
+# the next stronger buffer.
+set stronger {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set upsized {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} continue
+    set worst [output_slew [sta::db_inst_to_sta $driver]]
+    if {$worst <= $flow_max_slew} continue
+    set master [[$driver getMaster] getName]
+    if {![dict exists $stronger $master]} {
+        puts "eco: clock net [$net getName] reaches [format %.1f $worst] ps, and its driver $master has no stronger buffer"
+        continue
+    }
+    lappend upsized [list [$driver getName] $master [dict get $stronger $master] [$net getName] $worst]
+}
+if {[llength $upsized] > 0} {
+    global_route -start_incremental
+    foreach change $upsized {
+        lassign $change name from to net slew
+        replace_cell [sta::db_inst_to_sta [[block] findInst $name]] $to
+        puts [format "eco: clock driver %s from %s to %s, its net %s reached %.1f ps" $name $from $to $net $slew]
+    }
+    settle_and_route [lmap change $upsized {lindex $change 0}] $report/drc_clock.rpt
 }
 
 # Port buffers
@@ -148,29 +259,13 @@ if {[llength $bare] > 0} {
             -buffer_name port_buffer_eco_$index -net_name port_net_eco_$index
         incr index
     }
-    set locked {}
+    set added {}
     foreach inst [[block] getInsts] {
-        if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        if {![dict exists $places [$inst getName]]} {
+            lappend added [$inst getName]
         }
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    foreach inst [[block] getInsts] {
-        if {![string match port_buffer_eco_* [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental -congestion_report_file $report/congestion.rpt
-    detailed_route {*}$route_options -output_drc $report/drc_ports.rpt
-    check_placement
+    settle_and_route $added $report/drc_ports.rpt
     puts "eco: [llength $bare] ports met logic and got a buffer: [lmap bterm $bare {$bterm getName}]"
 }
 

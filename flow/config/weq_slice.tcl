@@ -120,6 +120,10 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # ECO on the routed database, with the top's setup margin
 set eco_setup_margin 5
 set flop_swap_slack 40
+# The output registers stay LVT: the top's paths from the slice's outputs
+# take more than the output budget leaves them, and an RVT output register
+# gave the top's accumulators 13 ps of negative slack (commit efd3e7e).
+set flop_swap_keeps_outputs 1
 
 # Finish. Each threshold flavour needs fillers of its own implant. The
 # register files have no drawn layout and stay empty in the GDS.

@@ -136,6 +136,9 @@ set repair_wires_over_blocks 0
 # past the constraints.
 set eco_setup_margin 5
 set flop_swap_slack 40
+# The last repair also takes small gains, since it ended 1.3 ps short
+# without them.
+set eco_every_gain 1
 
 # Finish
 set filler_cells {
