@@ -943,10 +943,12 @@ Four-state reset simulation        no control output, and no data under its vali
                                    unknown after the resets end                                xcheck``, in CI
 Flat timing and clock latency      skew of at most 20 ps between facing port registers and     ``make
                                    of 120 ps across the hierarchy, no negative setup (SS) or   flat-timing``,
-                                   hold (FF) slack through the slices' pins, and the clock     with ``make
-                                   insertion delay at the sample input and symbol output       signoff``
-                                   registers, which the Watrous-EQ integration notes give,     ``make
-                                   for each revision on its own constraints                    eco-flat-timing``
+                                   hold (FF) slack through the slices' pins or between any     with ``make
+                                   two registers of the whole design, and the clock            signoff``
+                                   insertion delay at the sample input and symbol output       ``make
+                                   registers, which the Watrous-EQ integration notes give,     eco-flat-timing``
+                                   for each revision on its own constraints. Port paths are
+                                   printed, and judged by the top's own sign-off
 Hold-buffer area                   the hold buffers' count and share of cell area at each      every routed
                                    level, printed to be read against 7% (nothing fails on it)  step of the
                                                                                                flow

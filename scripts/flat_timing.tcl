@@ -179,10 +179,29 @@ foreach slice $slices {
         fail [format "%s slack %.1f ps through %s" $side $slack $slice]
     }
 }
-foreach check {max min} {
-    set paths [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack]
-    set slack [get_property [lindex $paths 0] slack]
-    puts [format "flat_timing: %s worst %s slack %.1f ps" $corner $check $slack]
+# Every path between registers of the whole design is judged here. Paths
+# from and to the top's ports are judged by the top's own sign-off: their
+# budgets count from the mean clock arrival at the top's registers, while in
+# the flat design the constraints take the mean over the slices' registers
+# too, so the port figures below are printed only.
+set registers [all_registers -clock_pins]
+set paths [find_timing_paths -path_delay $side -from $registers -to [all_registers -data_pins] \
+    -group_path_count 1 -sort_by_slack]
+if {![llength $paths]} {
+    error "flat_timing: no $side path between registers"
+}
+set slack [get_property [lindex $paths 0] slack]
+puts [format "flat_timing: %s worst %s slack between registers %.1f ps, from %s to %s" $corner $side $slack \
+    [get_full_name [get_property [lindex $paths 0] startpoint]] [get_full_name [get_property [lindex $paths 0] endpoint]]]
+if {$slack < 0} {
+    fail [format "%s slack %.1f ps between registers" $side $slack]
+}
+foreach {label from_to} [list inputs [list -from [all_inputs]] outputs [list -to [all_outputs]]] {
+    set paths [find_timing_paths -path_delay $side {*}$from_to -group_path_count 1 -sort_by_slack]
+    if {[llength $paths]} {
+        puts [format "flat_timing: %s worst %s slack at the %s %.1f ps (judged by the top's sign-off)" $corner \
+            $side $label [get_property [lindex $paths 0] slack]]
+    }
 }
 file delete $scratch_name
 
