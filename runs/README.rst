@@ -64,6 +64,15 @@ RVT swap           weq_top    GDS               +1.2      0       +5.0 FF    -  
 density 0.64       weq_top    GDS               +4.4      0       +7.4 FF    -         0
 1.1 record run     weq_slice  sign-off          +8.1      0       +4.5 FF    -         0       7,867
 1.1 record run     weq_top    sign-off          +3.9      0       +7.2 FF    -         0       15,934
+ring stop, first   weq_top    global routing    -239.0    -76,447 +6.5 FF    0         -
+output buffers     weq_slice  GDS               +6.6      0       +6.0 FF    -         0
+output buffers     weq_top    ECO step          -13.3     -       +5.4 FF    -         0
+bus registers      weq_top    detailed routing  -36.5     -       +5.1 FF    -         -
+sample registers   weq_top    ECO step          -41.0     -       +5.8 FF    -         0
+LVT outputs        weq_slice  GDS               +6.6      0       +6.0 FF    -         0
+LVT outputs        weq_top    GDS               -1.3      -       +5.2 FF    -         0
+RVT from 25 ps     weq_top    GDS               -42.5     -       +5.9 FF    -         0
+clock driver       weq_top    GDS               +1.6      0       +5.2 FF    -         0
 =================  =========  ================  ========  ======  =========  ========  ======  ==========
 
 DRC is the router's own count at the last step reached, and in a sign-off row the markers of sign-off's
@@ -77,6 +86,9 @@ release 1.1's gated top before and after the clock wire rule of commit 426e882, 
 figure that the commit does not give. Their hold is at the production rules' 10 ps of uncertainty. The
 rows from main build 426e88 on are the builds and the ``make signoff`` run of the Closure of release 1.1
 and Sign-off of release 1.1 records (commits 426e882, c3094e1, 453a988 and f2cc751).
+The rows from ring stop, first on are the layouts of the ring stop change (Layout of the ring stop change
+record): the RTL of commit 9cad88d, the output port buffers of efd3e7e, and the ECO step of 6a6060a. Their
+timing is the flow's own, and TNS is left blank where the log gives none.
 
 =============================  ====================================================================
 Record                         What it decided
@@ -124,6 +136,13 @@ Record                         What it decided
                                memory clock kept off gated leaves, and the RVT flops
 ``release11_signoff.rst``      the record run of release 1.1: both levels fail sign-off on slew, the
                                top on its power goal, and the gate-level runs on an assertion
+``ring_stop_reset_entry.rst``  ring stops that acknowledged writes in the first ring cycles of a core
+                               reset, the reset entry bench, the mend that the locked ring reset run
+                               refused, and the delayed reset of the logic behind each stop
+``ring_stop_layout.rst``       the layouts of the ring stop change: a slice timing view bent by a
+                               shared scan output buffer, the slice's output registers kept in LVT
+                               for the top, the clock driver upsized by the ECO step, and the slice's
+                               power against its goal
 =============================  ====================================================================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, written by
