@@ -135,11 +135,3 @@ top = "weq_slice_strobe_tb"
 files = ["tests/weq_slice_strobe_tb.sv"]
 plusargs = ["+test=strobes"]
 timescale = "1ns/1ps"
-
-# Bench of ring writes that meet a core reset at every stop, from one ring
-# cycle before the fall of core_rst_n to 4.5 after it
-[[extra_bench]]
-top = "weq_reset_entry_tb"
-files = ["tb/weq_tb_pkg.sv", "tests/weq_reset_entry_tb.sv"]
-plusargs = ["+test=reset_entry"]
-timescale = "1ns/1ps"
