@@ -103,3 +103,35 @@ the top's registers. On the layout of commit 6a6060a it passes at both corners (
 With the clock at 600 ps in a copy of the top's constraints it fails on five targets, -76.3 ps between
 registers among them. The FF run prints -1.0 ps of hold at the inputs, which the top's own sign-off times
 against its own reference and found met (+4.3 ps at worst over all paths).
+
+The record run
+--------------
+
+``make signoff THREADS=8 SIGNOFF_CORES=12`` of commit eefec7a, in a clean clone with an empty build folder,
+built the same layouts as above (the slice at +6.6 ps and the top at +1.6 ps in the flow). The project's
+checks passed (equivalence of both netlists, the four-state reset run, the access check, the scan shift of 9
+and 53 chains and its negative run, flat timing, and the IR sum at 2.236% and 2.379%) except the floorplan
+check, which found one placed bin over 74% at each level. The top's sign-off gave::
+
+    SIGNOFF OPEN weq_top (not signed off): 26 passed; open: levels, goals
+    slack setup/func/SS 0.001816 ns (at least 0), u_slice0/grad_pg[736] to u_tap_accum.u_west.half_sum[92][8]$_DFF_P_/D
+    slack hold/func/FF 0.004332 ns (at least 0), smp_yi[20] to u_distributor.in_samples[116]$_DFF_P_/D
+    electrical slew/func/SS 0 pins over; worst _121082_/A 0.09429 ns (at most 0.1)
+    goals cell_power_mw 41.941 (at most 41.5)
+
+The slice's sign-off in the same run stopped its mutant and coverage checks on the reset entry bench,
+which drives ``weq_top`` and which the slice's configuration had named by mistake::
+
+    error run: the bench does not build: %Error-MODMISSING: tests/weq_reset_entry_tb.sv:103:3: Cannot find file containing module: 'weq_top'
+
+Commit 07616b5 drops the bench from the slice's configuration, and ``signoff run signoff/weq_slice.toml
+--record -j 12`` on the same build then gave::
+
+    SIGNOFF OPEN weq_slice (not signed off): 26 passed; open: goals
+    mutants all 96.667 % (at least 85), 29 of 30 caught
+    goals cell_power_mw 17.621 (at most 17.5)
+
+The top's level check read the slice's report of the first run, which failed; the second says OPEN on
+the power goal, which the top's check fails as well. The top's mutants gave three new survivors, in the
+delayed reset of two slices' stops, and the slice's one more in its own stop. No port shows them, because
+the registers behind a slice's stop are reset in full in any case (``signoff/pending``).
